@@ -1,0 +1,25 @@
+// =============================================================================
+// fakeram_256x64.v
+// Behavioural model of the 256x64 single-port macro
+// =============================================================================
+
+module fakeram_256x64 (
+  input  wire        clk,
+  input  wire        ce_in,
+  input  wire        we_in,
+  input  wire [7:0]  addr_in,
+  input  wire [63:0] wd_in,
+  output reg  [63:0] rd_out
+);
+
+  reg [63:0] memory [0:255];
+
+  // Read data changes only on a read, and holds through writes.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) memory[addr_in] <= wd_in;
+      else       rd_out          <= memory[addr_in];
+    end
+  end
+
+endmodule
