@@ -1,0 +1,182 @@
+=========================
+Ajman-MXU design review
+=========================
+
+1 Scope
+=======
+
+The architecture of Ajman-MXU was reviewed before design work began, against
+the requirements only. Every finding comes with a concrete case that fails.
+Each has been fixed in the architecture, and the fix stands in the Ajman-MXU
+specification and the Ajman-MXU interface. The changes made in the first round
+were reviewed again in a second round. No finding is open.
+
+The runs named under "Covered by" are the testbench runs, the reference model
+tests in ``model/test_mxu_model.py``, and the sign-off and floorplan checks.
+
+2 First round
+=============
+
+The findings of the first round are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A = 0x00400000 (2^-127) times B = 2^100 gives +0 instead of 2^-27,
+       because subnormal inputs are flushed. Inf times 2^-127 gives NaN in
+       the (h,h) pass instead of Inf.
+     - high
+     - Subnormals are split exactly with fixed term scales, so x = h + m
+       2^-8 + l 2^-16 for every finite x. Values below 2^-133 are handled
+       by S5.
+     - special, model tests ``test_exact_every_subnormal_exponent``,
+       ``test_subnormal_times_large`` and ``test_inf_times_tiny``
+   * - R2
+     - A = 0x7F800001 times 1.0 gives 0x7F800000, because truncation turns a
+       NaN whose payload lies in bits 15:0 into Inf. NaN times zero is
+       dropped as a zero product.
+     - high
+     - Every NaN input gives h = 0x7FC0. Inf and NaN terms take part only in
+       the (h,h) pass, where NaN is decided before a zero product.
+     - special, model tests ``test_nan_payload_in_low_bits``,
+       ``test_nan_with_low_payload`` and ``test_nan_in_hh_pass``
+   * - R3
+     - A three-pass tile with K = 16 followed by a six-pass tile. The second
+       tile's first chunk is loaded during the first tile without its low
+       terms, so its (l,h) and (h,l) passes read stale words.
+     - high
+     - All three terms are written on every load, in both modes.
+     - alternate
+   * - R4
+     - With one holding register between the stream handshake and the macro
+       write, a B beat accepted as the register fills is lost during the
+       eight-cycle B read burst.
+     - medium
+     - The holding buffer is one word deeper than the handshake-to-write
+       latency, or ``s_axis_tready`` is lowered that many cycles ahead of
+       each B read burst.
+     - three_pass with ``s_axis_tvalid`` held high and every result
+       checked, backpressure
+   * - R5
+     - K = 16, three-pass, A = 1 + 2^-8, B = 1. If the whole first pass
+       writes without reading, only the last product survives and C is
+       16.0039 instead of 16.0625.
+     - medium
+     - Only the first update of each entry in a tile, within the first 64
+       compute cycles, uses +0 in place of the read data.
+     - equal_operands (K = 16 and K = 32), model test
+       ``test_equal_operands``
+   * - R6
+     - With taps at about 0, 290, 580 and 870 ps at SS, a 60 ps functional
+       path from g0 into g3 misses hold by about 0.8 ns in shift. The scan
+       flop's D check and the macro input checks are unconditional, and the
+       lockup latches cover only chain links.
+     - high
+     - Only scan paths are timed in shift. D checks are cut while SE selects
+       SI, clock-gate enables are forced inactive, and macro clocks stop.
+     - sign-off setup and hold in ``shift`` at SS and FF, shift
+   * - R7
+     - Chain heads and tails sit on taps up to 870 ps apart at SS, against a
+       port register skew limit of 200 ps. A ``scan_in`` into a head on a
+       late tap misses hold. A ``scan_en`` held by case analysis can switch
+       a tap mux while its clock is high.
+     - medium
+     - A lockup latch on tap 0 sits behind ``scan_in`` for every chain that
+       starts outside g0. ``scan_en`` is retimed per group on the falling
+       edge of its tap and timed in ``capture``. The scan port registers are
+       listed as clocked apart, with the stagger as the reason.
+     - shift, sign-off timing in ``shift`` and ``capture``
+   * - R8
+     - About 50 mW over 18,500 um2 is 2.7 W/mm2. Scaled from an ASAP7 grid at
+       1.6 W/mm2, one feed point per bump gives about 4.6% against the
+       2.4% limit. Four accumulators side by side put 10 mW into 45 by 28 um.
+     - high
+     - Each bump feeds the M9 straps under its pad, the accumulator pairs
+       are 30 um apart, and the straps are sized from an IR run on the first
+       floorplan, which must show at most 2.0%.
+     - IR run at floorplan, sign-off IR in both workloads with activity from
+       workload and shift
+   * - R9
+     - The operand macros take about 93 um of the 101 um west half, which
+       leaves under 8 um for the west ring column. Rows under 14 um beside a
+       macro get no tap cells and fail the tap distance rule.
+     - medium
+     - Both ring columns are at least 14 um wide.
+     - ``signoff run --early`` on the placed design, CI floorplan check
+   * - R10
+     - A six-pass run of one K = 16 tile takes 403 load, 6,144 compute and
+       256 drain cycles and averages about 0.93 of the peak power. A drop of
+       2.4% at that average is about 3.2% at 1.25 times the peak.
+     - medium
+     - The power window is the steady compute window of the six-pass
+       workload, and the shift phase of the shift run.
+     - workload (prints the window bounds), power window in the sign-off
+       configuration
+
+3 Second round
+==============
+
+The cases of the second round, which reviewed the fixes above, are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - In functional mode ``test_clk`` may be stopped, and the scan enable
+       retiming flop has neither a running clock nor a reset. Its output can
+       stay at 1 or unknown and hold every group in shift.
+     - high
+     - The retimed scan enable is ANDed with ``test_mode`` after the
+       retiming flop, so every group's scan enable is 0 in functional mode.
+     - four-state reset check, shift
+   * - S2
+     - After a core reset in mid-packet, or after a short packet, the beat
+       count stays out of step with the source for good, because chunks are
+       found by counting alone.
+     - high
+     - ``s_axis_tlast`` delimits chunks. Surplus beats after beat 383 are
+       discarded up to the next ``tlast``. A mid-packet flag that a core
+       reset does not clear drops the fragment after a core reset.
+     - reset_core (fragment after the reset), registers (early and missing
+       ``tlast``)
+   * - S3
+     - Ring beats that are in flight when the ring reset is released are
+       lost, since the ring reset clears the valid bits of both stages.
+     - high
+     - The ring reset port is removed, and the ring valid bits have no
+       reset. Two cycles with ``ring_in_valid`` low clear them after
+       power-up.
+     - ring, reset_core and reset_ctrl with ring traffic
+   * - S4
+     - Logic clock gates with their test enable tied high in test mode clock
+       their registers in every capture cycle, so a stuck clock-gate enable
+       cannot be detected.
+     - medium
+     - Logic clock gates take the group's retimed scan enable as test
+       enable, so capture uses the functional enable. Macro clock gates keep
+       a test enable of 0 and stay closed in shift.
+     - shift
+   * - S5
+     - A = 2^-149 times B = 2^127 x (1 + 255 x 2^-23) in six-pass mode. The
+       split with the smallest subnormal as h and an opposite-signed
+       remainder in m and l gives about 2^-20.4, several times the true
+       product of about 2^-22.
+     - high
+     - Plain truncation split. Where h would be zero, it is the marker
+       0x7F81 or 0xFF81. Inf times a marker is Inf, and every other product
+       with a marker is zero. The case now gives exactly 2^-22.
+     - model test ``test_tiny_times_large_six_pass``, special

@@ -1,0 +1,340 @@
+=====================
+Ajman-MXU interface
+=====================
+
+1 Design
+========
+
+Ajman-MXU takes FP32 operands on a 64-bit AXI4-Stream load port, computes one
+32 by 16 output tile per K range, and returns each tile on a 64-bit AXI4-Stream
+drain port. A job runs one or more tiles with one K depth and one mode, set
+through AXI4-Lite registers on ctrl_clk. The block also passes the tile
+reduction ring from its west edge to its east edge through two register
+stages. This document gives everything that is seen at the ports and
+registers. The numerics of the results are given in the Ajman-MXU
+specification, section 5.
+
+A job runs as follows. Software writes CHUNKS, TILES and CONTROL.SIX_PASS, then
+writes CONTROL.START. The unit takes (CHUNKS + 1) x (TILES + 1) chunks on the
+load stream, tile by tile and each tile's chunks in K order, and sends TILES +
+1 drain packets of 256 beats. After the last drain beat has been accepted,
+EVENTS.DONE is set and STATUS.BUSY clears.
+
+2 Ports
+=======
+
+The ports of module ``mxu`` are listed below. Every output is driven by a flop
+or a tie, except ``scan_out``, which is gated by ``test_mode``.
+
+====================== ===== ====== ========== ===========================================================
+Port                   Dir   Width  Clock      Description
+====================== ===== ====== ========== ===========================================================
+core_clk               in    1                 Core clock, 1.25 ns
+ctrl_clk               in    1                 Control clock, 2.5 ns, core_clk divided by two, rising
+                                               edges aligned with every second core_clk rising edge
+test_clk               in    1                 Test clock, 4.0 ns, asynchronous to the others
+core_rst_n             in    1      async      Core reset, active low
+ctrl_rst_n             in    1      async      Control reset, active low
+test_mode              in    1      static     0 in functional operation
+scan_en                in    1      test_clk   Scan shift enable
+scan_in                in    16     test_clk   Scan chain inputs
+scan_out               out   16     test_clk   Scan chain outputs, 0 while test_mode is 0
+s_axis_tdata           in    64     core_clk   Load data, two FP32 values per beat
+s_axis_tvalid          in    1      core_clk   Load beat valid
+s_axis_tlast           in    1      core_clk   Last beat of a chunk
+s_axis_tready          out   1      core_clk   Load beat ready
+m_axis_tdata           out   64     core_clk   Drain data, two FP32 results per beat
+m_axis_tvalid          out   1      core_clk   Drain beat valid
+m_axis_tlast           out   1      core_clk   Last beat of a tile
+m_axis_tready          in    1      core_clk   Drain beat ready
+ring_in_data           in    512    core_clk   Ring data from the west neighbour
+ring_in_valid          in    1      core_clk   Ring valid from the west neighbour
+ring_out_data          out   512    core_clk   Ring data to the east neighbour
+ring_out_valid         out   1      core_clk   Ring valid to the east neighbour
+s_axil_awaddr          in    8      ctrl_clk   Write address (byte)
+s_axil_awvalid         in    1      ctrl_clk   Write address valid
+s_axil_awready         out   1      ctrl_clk   Write address ready
+s_axil_wdata           in    32     ctrl_clk   Write data
+s_axil_wstrb           in    4      ctrl_clk   Write byte strobes
+s_axil_wvalid          in    1      ctrl_clk   Write data valid
+s_axil_wready          out   1      ctrl_clk   Write data ready
+s_axil_bresp           out   2      ctrl_clk   Write response
+s_axil_bvalid          out   1      ctrl_clk   Write response valid
+s_axil_bready          in    1      ctrl_clk   Write response ready
+s_axil_araddr          in    8      ctrl_clk   Read address (byte)
+s_axil_arvalid         in    1      ctrl_clk   Read address valid
+s_axil_arready         out   1      ctrl_clk   Read address ready
+s_axil_rdata           out   32     ctrl_clk   Read data
+s_axil_rresp           out   2      ctrl_clk   Read response
+s_axil_rvalid          out   1      ctrl_clk   Read data valid
+s_axil_rready          in    1      ctrl_clk   Read data ready
+irq                    out   1      ctrl_clk   Interrupt, level, active high
+====================== ===== ====== ========== ===========================================================
+
+There is no ring reset. The ring stages have no reset at all (section 6.4).
+
+3 Registers
+===========
+
+3.1 Register map
+----------------
+
+The registers are 32-bit words at byte offsets on the 8-bit AXI4-Lite address.
+Every field not listed reads 0. Every RW field and every EVENTS bit resets to
+0.
+
+======= ============ ====== ==================================================================
+Offset  Name         Access Fields
+======= ============ ====== ==================================================================
+0x00    ID           RO     0x4D58_0102: "MX" in bits 31:16, version 1 in 15:8, COLS in 7:0
+0x04    CONTROL      RW     bit 0 START (write 1 starts a job, reads 0), bit 4 SIX_PASS
+0x08    CHUNKS       RW     bits 7:0, K chunks per tile minus one (K = 16 x (CHUNKS + 1))
+0x0C    TILES        RW     bits 15:0, tiles per job minus one
+0x10    STATUS       RO     bit 0 BUSY, bit 1 CORE_IN_RESET, bit 2 DRAINING
+0x14    EVENTS       W1C    bit 0 DONE, bit 1 ABORTED, bit 2 TLAST_ERROR, bit 3 START_REJECTED
+0x18    IRQ_ENABLE   RW     bits 3:0, one enable per EVENTS bit
+0x1C    TILES_DONE   RO     bits 15:0, tiles drained in the current or last job
+======= ============ ====== ==================================================================
+
+3.2 Fields
+----------
+
+The status and event bits have the meanings below.
+
+======================= =====================================================================
+Field                   Meaning
+======================= =====================================================================
+CONTROL.SIX_PASS        0 for three-pass mode, 1 for six-pass mode
+STATUS.BUSY             A START has been accepted and its job has not ended
+STATUS.CORE_IN_RESET    The core domain is in reset
+STATUS.DRAINING         A drain packet has started and its last beat is not yet accepted
+EVENTS.DONE             The job's last drain beat has been accepted
+EVENTS.ABORTED          A core reset came while a job was running or a START was pending
+EVENTS.TLAST_ERROR      ``s_axis_tlast`` came early or was missing (section 5)
+EVENTS.START_REJECTED   START was written while BUSY or CORE_IN_RESET was set
+TILES_DONE              Set to 0 when the core takes a job, incremented when a tile's last
+                        drain beat is accepted, held after the job, cleared by a core reset
+======================= =====================================================================
+
+Events are sticky until written with 1, and ``irq`` is the registered OR of
+EVENTS AND IRQ_ENABLE, so it follows a change of either one ctrl_clk cycle
+later. When EVENTS.DONE reads 1, STATUS.BUSY of that job already reads 0. The
+fields allow up to 65,536 tiles per job and a K of up to 4,096.
+
+3.3 Access rules
+----------------
+
+The following rules apply to every access.
+
+* A write changes only the bytes whose strobe is set. START needs strobe 0,
+  and so does the W1C clear of EVENTS.
+* A write of CONTROL with START set takes SIX_PASS from the same write for the
+  job it starts.
+* An unmapped address, an address with bits 1:0 not zero, or a write to a RO
+  register gives SLVERR (2'b10), read data 0 and no effect. Every other access
+  gives OKAY.
+* A write of START while BUSY or CORE_IN_RESET is set is ignored, sets
+  EVENTS.START_REJECTED and gives OKAY.
+* A write of CHUNKS, TILES or SIX_PASS during a job changes the register but
+  not the running job, which copied its configuration at START. The new value
+  applies from the next START.
+
+3.4 Handshake timing
+--------------------
+
+In the cycle after one in which ``s_axil_awvalid`` and ``s_axil_wvalid`` are
+both high while ``s_axil_awready`` and ``s_axil_bvalid`` are low,
+``s_axil_awready`` and ``s_axil_wready`` are high together for one cycle. That
+cycle is the write handshake. ``s_axil_bvalid`` is high from the next cycle
+until ``s_axil_bready`` is seen high. An address without its data, or data
+without its address, waits.
+
+In the cycle after one in which ``s_axil_arvalid`` is high while
+``s_axil_arready`` and ``s_axil_rvalid`` are low, ``s_axil_arready`` is high
+for one cycle. The read data is taken in that cycle, and ``s_axil_rvalid`` is
+high from the next cycle until ``s_axil_rready`` is seen high.
+
+4 Streams
+=========
+
+4.1 Load stream
+---------------
+
+Each K chunk of a tile is one packet of exactly 384 beats, with
+``s_axis_tlast`` on beat 383. The beats of chunk q carry the values below, with
+bits 31:0 holding the first value and bits 63:32 the second.
+
+=========================== ======================================== ========================================
+Beat                        tdata[31:0]                              tdata[63:32]
+=========================== ======================================== ========================================
+j = 0 to 255                A[2 (j mod 16)][16q + j / 16]            A[2 (j mod 16) + 1][16q + j / 16]
+256 + 8k + c (c = 0 to 7)   B[16q + k][2c]                           B[16q + k][2c + 1]
+=========================== ======================================== ========================================
+
+The chunks of a tile follow in K order, and tiles follow each other without a
+gap. ``s_axis_tready`` is high only while a job is running and a buffer half is
+free, or while beats are being discarded (section 5). It is low in reset, low
+before a START, and low from the moment the job's last chunk has been taken
+until the next START. It can also be low for a few cycles ahead of operand
+reads, so a source must not expect it to stay high. No accepted beat is lost.
+
+4.2 Drain stream
+----------------
+
+Each tile is sent as one packet of exactly 256 beats, with ``m_axis_tlast`` on
+beat 255. Beat n carries row n / 8, and with j = n mod 8 it carries C[row][2j]
+in bits 31:0 and C[row][2j + 1] in bits 63:32. A beat, once valid, holds its
+data and tlast until it is accepted. The tiles of a job are sent in load
+order. While ``m_axis_tready`` is low the drain stops reading the
+accumulators and compute waits for it, so no result is lost.
+
+4.3 Ring
+--------
+
+``ring_out_valid`` equals ``ring_in_valid`` of two core_clk cycles earlier. When
+``ring_out_valid`` is high, ``ring_out_data`` equals ``ring_in_data`` of two
+cycles earlier. The data registers are clock gated by the valid bit of their
+stage, so while ``ring_out_valid`` is low ``ring_out_data`` holds the data of
+the last valid beat. The ring does not depend on any reset, job or register.
+
+5 Load stream faults
+====================
+
+The unit counts beats to find the end of a chunk, and ``s_axis_tlast`` confirms
+it. A misplaced ``tlast`` never stalls the unit, and the stream realigns at the
+next ``tlast``.
+
+======================================= =======================================================
+Case                                    Outcome
+======================================= =======================================================
+``tlast`` on beat n below 383           The chunk ends at beat n and counts as loaded. Words
+                                        not written keep old data. TLAST_ERROR is set. The
+                                        results of that tile are undefined.
+No ``tlast`` on beat 383                The chunk ends at beat 383 and counts as loaded.
+                                        Further beats are accepted and discarded up to and
+                                        including the next ``tlast``. TLAST_ERROR is set.
+Core reset during a packet              After the reset ends, beats are accepted and
+                                        discarded up to and including the next ``tlast``,
+                                        so the rest of the interrupted packet is dropped. No
+                                        event is raised.
+======================================= =======================================================
+
+The unit knows that a core reset came during a packet from a flag that is set
+by each accepted beat without ``tlast`` and cleared by each accepted beat with
+``tlast``. A core reset does not clear the flag, and a ctrl reset does. The
+discard runs even when no job is running, so the fragment is dropped before the
+next job starts.
+
+6 Resets
+========
+
+6.1 Reset inputs
+----------------
+
+Each reset input is asynchronous, active low, and synchronized into its own
+domain by two flops, so its assertion and its release take effect 2 to 3 edges
+of the domain clock after the port changes. A reset must be held low for at
+least four cycles of its domain clock, with that clock running. Both resets are
+low at power-up. No port accepts a transfer while the logic behind it is in
+reset. A reset ends in the first domain clock cycle in which the synchronized
+reset is low.
+
+6.2 Core reset alone
+--------------------
+
+While the core domain is in reset:
+
+* a running job is aborted, and EVENTS.ABORTED is set if a job was running or
+  an accepted START had not yet been taken by the core
+* STATUS.BUSY and STATUS.DRAINING read 0 and STATUS.CORE_IN_RESET reads 1
+* ``s_axis_tready`` and ``m_axis_tvalid`` are 0. A drain packet in progress
+  ends without ``tlast``, and its receiver discards it on EVENTS.ABORTED
+* START is rejected with EVENTS.START_REJECTED
+* TILES_DONE reads 0
+* the accumulator contents are kept and are not visible at any port
+* the registers, the AXI4-Lite port and the ring work as usual
+
+A core event that the control side has not taken when the core reset comes is
+lost. This can only happen while the ctrl domain is in reset too.
+
+6.3 Control reset alone
+-----------------------
+
+While the ctrl domain is in reset, every AXI4-Lite ready and valid output is 0
+and ``irq`` is 0. The registers return to their reset values. A running job
+continues with the configuration it copied at START, and the load, drain and
+ring ports work as usual. The core holds its DONE and TLAST_ERROR events until
+the control side acknowledges them, so a job that ends during the ctrl reset
+sets EVENTS.DONE after the reset ends. IRQ_ENABLE is then 0, so ``irq`` stays
+low until software enables it. STATUS.BUSY after the reset shows whether the
+job is still running.
+
+6.4 Ring
+--------
+
+The ring has no reset port, and its stages have no reset. A reset released
+while beats are in flight would drop them, and the ring's two-cycle latency
+is fixed for every tile on the ring. Two cycles with ``ring_in_valid`` low
+after power-up clear the valid bits. Neither core nor ctrl reset affects the
+ring.
+
+6.5 First cycle after a reset
+-----------------------------
+
+The outcome of a transfer offered in the first cycle after each reset ends is
+listed below.
+
+============== ========================= =========================================================
+Reset          Transfer                  Outcome
+============== ========================= =========================================================
+Core           Load beat                 Not accepted in that cycle, because ``s_axis_tready`` is
+                                         still 0. The source holds it. It is taken later if it
+                                         belongs to a fragment to be dropped, and otherwise waits
+                                         for the next job
+Core           Drain                     Nothing is sent, ``m_axis_tvalid`` stays 0
+Core           START (AXI4-Lite)         Accepted once STATUS.CORE_IN_RESET reads 0. A START
+                                         whose write handshake comes while the control side
+                                         still sees the reset is rejected with START_REJECTED
+Ctrl           AXI4-Lite write or read   Handled as usual, with ready one cycle later, on the
+                                         reset values of the registers
+Ctrl           Load beat or drain        Unaffected by the ctrl reset
+============== ========================= =========================================================
+
+7 Requests that meet
+====================
+
+Where two requests meet on one address or resource, the outcome is as listed
+below.
+
+============================================ ===================================================
+Requests                                     Outcome
+============================================ ===================================================
+AXI4-Lite read and write in the same cycle   The channels are independent and the order is
+                                             free. A read of the register being written returns
+                                             either the old or the new value
+EVENTS bit set by an event and cleared by a  The event wins, and the bit reads 1
+W1C write in the same cycle
+Register write during a job                  Section 3.3. The job is unaffected
+START while BUSY                             Ignored, START_REJECTED set, OKAY
+START while CORE_IN_RESET                    Ignored, START_REJECTED set, OKAY
+Load write and compute read on one operand   The read goes first. The write waits in a holding
+macro                                        buffer, or ``s_axis_tready`` is lowered ahead of
+                                             the read burst. No accepted beat is lost, and
+                                             compute never reads the half being loaded
+Drain and compute on the accumulators        Compute stops after a tile's last pass until its
+                                             last write has landed, and stays stopped until
+                                             the drain has read the last word. No write of the
+                                             next tile reaches an entry before it is read
+Drain and the previous drain                 A drain starts only after the previous packet's
+                                             last beat has been accepted
+Load of the next tile and the drain          Independent. Loading continues while a half is
+                                             free
+============================================ ===================================================
+
+8 Test mode
+===========
+
+With ``test_mode`` at 0 the scan ports have no effect and ``scan_out`` is 0.
+With ``test_mode`` at 1 every flop runs on ``test_clk`` and the functional
+ports carry no defined values. A functional job must start from both resets
+after test mode ends.

@@ -1,0 +1,597 @@
+=========================
+Ajman-MXU specification
+=========================
+
+1 Design
+========
+
+Ajman-MXU is the FP32 matrix unit of one compute tile. It computes an output
+tile C of 32 rows by 16 columns in FP32 as the product of A (32 by K) and B (K
+by 16). Every FP32 operand is split exactly into three BF16 terms, and the
+products of term pairs are summed by an array of BF16 multiply, FP32 add
+elements, each of which rounds once to nearest even. Three term pairs give
+about the accuracy of a BF16x3 product and six pairs nearly that of FP32.
+
+The array has 4 rows by ``COLS`` columns of elements. With ``COLS = 2`` it
+forms 8 products per cycle at 800 MHz. Operands arrive on a 64-bit load stream
+and results leave on a 64-bit drain stream. A 32-bit AXI4-Lite port on a
+divided clock carries the registers. The block also carries two register
+stages of the tile reduction ring from its west edge to its east edge.
+
+The block is implemented flat in ASAP7 with ten SRAM macros and full scan,
+using a staggered shift clock. The level, the top module and the sign-off
+configuration are all named ``mxu``. The ports and registers are given in the
+Ajman-MXU interface, and the executable form of section 5 is the reference
+model in ``model/mxu_model.py``.
+
+2 Units
+=======
+
+The top module ``mxu`` instantiates the units below, one module per file in
+``rtl/``.
+
+==================== ======================== ==========================================================
+Unit                 Module                   Function
+==================== ======================== ==========================================================
+Load                 ``mxu_load``             Takes the load stream, pairs A beats into words, writes all
+                                              three terms into the free buffer half, applies backpressure
+                                              and handles a misplaced ``tlast``
+Splitter             ``mxu_split``            Cuts one FP32 value into h, m and l (two instances)
+Operand buffers      ``mxu_operand_buffer``   Three A macros and three B macros, one per term, each with
+                                              two halves
+Feed                 ``mxu_feed``             Reads the buffers on the compute schedule, holds the A word
+                                              and the 8-word B register, broadcasts terms to the array
+Sequencer            ``mxu_sequencer``        Runs jobs, tiles, chunks and passes, owns the buffer halves,
+                                              starts the drain, raises the job events
+Element              ``mxu_element``          BF16 product added to an FP32 accumulator with one rounding
+                                              (4 x ``COLS`` instances, ``LATENCY`` 6)
+Accumulators         ``mxu_accumulator``      Four two-port macros, one per array row
+Drain                ``mxu_drain``            Reads a finished tile onto the drain stream
+Control              ``mxu_csr``              AXI4-Lite slave, registers and interrupt on ``ctrl_clk``
+Ring stage           ``mxu_ring_stage``       One 513-bit ring register stage (two instances)
+Clocks               ``mxu_clocks``           Shift delay line, scan enable retiming and group clock muxes
+Wrappers             ``mxu_clock_gate``,      Every kit cell or macro that the RTL names
+                     ``mxu_clock_mux``,
+                     ``mxu_clock_delay``,
+                     ``mxu_sync``,
+                     ``mxu_sram_sp``,
+                     ``mxu_sram_2p``
+==================== ======================== ==========================================================
+
+3 Data flow and schedules
+=========================
+
+3.1 Sizes
+---------
+
+The sizes of one tile and one K chunk of 16 follow from the tile shape, the
+array and the stream width. They are given for the built ``COLS = 2``.
+
+================================= ========= ==========================================
+Quantity                          Value     Derivation
+================================= ========= ==========================================
+Products per pass and chunk       8,192     32 x 16 x 16
+Products per cycle                8         4 x ``COLS``
+Cycles per pass                   1,024     8,192 / 8
+Cycles per chunk, three-pass      3,072     3 x 1,024
+Cycles per chunk, six-pass        6,144     6 x 1,024
+Load beats per chunk              384       (512 A + 256 B values) / 2 values per beat
+Drain beats per tile              256       512 results / 2 per beat
+Accumulator entries per element   64        512 results / 8 elements
+Recurrence of an entry            64        cycles between two updates of one entry
+================================= ========= ==========================================
+
+3.2 Load
+--------
+
+A chunk is loaded as 256 A beats, k outer and row pair inner, followed by 128 B
+beats, k outer and column pair inner. Two A beats make one A word of four rows,
+and every B beat is one B word of two columns. The splitters write the h, m and
+l terms of a word into the three macros of its operand in one cycle, in both
+modes, so a six-pass tile loaded during a three-pass tile finds its low terms.
+
+Each operand macro is read 8 times in every 64 compute cycles, and a read has
+priority over a write. A write that meets a read waits in a holding buffer. The
+buffer holds one word more than the pipeline from the stream handshake to the
+macro write, or ``s_axis_tready`` is lowered ahead of each B read burst, so no
+accepted beat is lost. The 128 A writes and 128 B writes of a chunk then take
+about 410 cycles, well inside the 3,072 cycles of the chunk being computed.
+
+Each buffer half is free, loading or full. A chunk's half is released when its
+last pass ends. The next chunk, and the next tile's first chunk, are loaded
+into the other half while the current chunk is computed.
+
+3.3 Compute schedule
+--------------------
+
+Within a pass the sequencer steps k from 0 to 15, then a from 0 to 7, then b
+from 0 to 7, one step per cycle. Element (r, c) adds A[4a+r][k] times
+B[k][2b+c], both of the pass's terms, to entry 8a+b of accumulator r, word half
+c. Every entry therefore recurs exactly every 64 cycles, across pass, chunk and
+tile boundaries. The element's read-to-write latency is below 64 cycles, so no
+forwarding is needed.
+
+The A word for (k, a) is read once at b = 0. The eight B words of k are read
+during a = 0, one per cycle, into an 8-word B register that serves a = 1 to 7.
+Reads are issued ahead of use by the pipeline depth of the buffers.
+
+The first update of each entry in a tile, which falls in the tile's first 64
+compute cycles, uses +0 in place of the read data. Every later update reads the
+entry. The accumulators are not cleared otherwise.
+
+3.4 Passes
+----------
+
+The pass lists run from the lowest to the highest weight, so small products are
+summed before large ones. The scale of a pass is the sum of its term scales (h
+0, m 8, l 16), and the product is multiplied by 2 to the minus scale.
+
+============ ================================================== ====================
+Mode         Passes (A term, B term)                            Scales
+============ ================================================== ====================
+Three-pass   (m,h) (h,m) (h,h)                                  8 8 0
+Six-pass     (l,h) (h,l) (m,m) (m,h) (h,m) (h,h)                16 16 16 8 8 0
+============ ================================================== ====================
+
+3.5 Drain
+---------
+
+After the last pass of a tile's last chunk, compute stops until the last write
+has landed in the accumulators. The drain then reads the four accumulators one
+word per beat in row-major order. The accumulator read port is in use on every
+compute cycle, so compute stays stopped until the drain has issued its last
+read, about 256 cycles when ``m_axis_tready`` stays high. The beats still in
+flight are sent while the next tile computes. A drain waits for the previous
+drain to finish.
+
+3.6 Throughput
+--------------
+
+A tile of n chunks takes n x 3,072 compute cycles in three-pass mode and n x
+6,144 in six-pass mode, plus the pipeline flush and about 256 drain cycles. The
+load of 384 beats per chunk is hidden behind compute in both modes. The job's
+first chunk is the only load that is not hidden. For K = 256 in three-pass mode
+the drain costs about 0.5% of the tile time. The testbench measures the
+three-pass chunk time as ``FIGURE three_pass_chunk_cycles``, whose goal is at
+most 3,072 cycles.
+
+4 Memories
+==========
+
+The ten macros are ASAP7 platform macros behind the wrappers ``mxu_sram_sp``
+and ``mxu_sram_2p``. Their word layouts and addresses are listed below.
+
+===================== ======================= ===== ================================================== =======================
+Instance              Macro                   Count Word                                               Address
+===================== ======================= ===== ================================================== =======================
+A term buffer         ``fakeram_256x64``      3     A[4a+i][k] of one term in bits 16i+15:16i          {half, k[3:0], a[2:0]}
+B term buffer         ``fakeram7_256x32``     3     B[k][2b+i] of one term in bits 16i+15:16i          {half, k[3:0], b[2:0]}
+Accumulator row r     ``fakeregfile_64x64``   4     C[4a+r][2b] in bits 31:0, C[4a+r][2b+1] in 63:32   8a+b
+===================== ======================= ===== ================================================== =======================
+
+The single-port macros give read data one cycle after the edge at which
+``ce_in`` is high with ``we_in`` low. The data is registered in a flop next to
+the macro, so a buffer read is valid two cycles after it is issued. The
+two-port register files write at ``wclk`` under ``wmask_in`` and read at
+``rclk``. A read and a write of one address in one cycle return the old word.
+Each macro clock passes through its own ``mxu_clock_gate``, enabled only in a
+cycle with an access, so macro clocks stop when idle and while shifting.
+
+The macros' Liberty views are typical only. Their instances carry a 10% derate,
+and every figure in this document that rests on them (macro timing, macro power
+and the IR budget) is an estimate. The shipped simulation model of
+``fakeregfile_64x64`` has the wrong ports, so all three models in ``models/``
+are the project's own.
+
+5 Numerics
+==========
+
+The rules below are complete and bit-exact. The reference model implements
+them, and ``tests/cases/`` holds vectors generated from it.
+
+5.1 Split
+---------
+
+An FP32 value x with sign S, biased exponent E and fraction F[22:0] is split
+into the BF16 terms h, m and l as follows. The unbiased exponent e is E - 127
+for a normal value and -126 for a subnormal one.
+
+=========================================== ================= ======================== ========================
+Class of x                                  h                 m                        l
+=========================================== ================= ======================== ========================
+NaN (E = 255, F nonzero)                    0x7FC0            0x0000                   0x0000
+Inf                                         {S, 0x7F80}       0x0000                   0x0000
+Zero                                        {S, 15'b0}        {S, 15'b0}               {S, 15'b0}
+Normal or subnormal, x[30:16] nonzero       x[31:16]          F[15:8] x 2^(e-7)        F[7:0] x 2^(e-7)
+Subnormal, x[30:16] zero (below 2^-133)     0x7F81 or 0xFF81  F[15:8] x 2^(e-7)        F[7:0] x 2^(e-7)
+=========================================== ================= ======================== ========================
+
+The m and l values carry the sign S and are encoded exactly as BF16, normal or
+subnormal. A byte of zero gives {S, 15'b0}. Every finite x is then exactly h +
+m x 2^-8 + l x 2^-16, where a marker counts as zero. The fixed scales keep the
+split exact down to the smallest subnormal, because a byte times 2^(e-7) is
+never below 2^-133.
+
+A value below 2^-133 would have a zero h, and Inf times such a value would then
+give NaN instead of Inf. Its h is therefore a marker code, 0x7F81 for a
+positive value and 0xFF81 for a negative one. These are BF16 NaN codes that the
+split never produces otherwise.
+
+5.2 Element operation
+---------------------
+
+The element takes an accumulator value acc, an A-side term a, a B-side term b,
+the pass scale s and the flag hh of the (h,h) pass. A BF16 term is a marker if
+it is 0x7F81 or 0xFF81, and NaN if it has an exponent of 255, a nonzero
+fraction and is not a marker. The product is decided by the first matching row
+below.
+
+===== ============ ==================================================== ==================================
+Rule  Pass         Terms                                                Result
+===== ============ ==================================================== ==================================
+1     not (h,h)    either term Inf, NaN or a marker                     acc unchanged
+2     (h,h)        either term NaN                                      0x7FC00000
+3     (h,h)        one term Inf and the other zero                      0x7FC00000
+4     (h,h)        one term Inf and the other Inf, nonzero or a marker  Inf product, sign Sa xor Sb
+5     (h,h)        either term a marker                                 acc unchanged
+6     any          either term zero                                     acc unchanged
+7     any          both finite and nonzero                              finite product P
+===== ============ ==================================================== ==================================
+
+An Inf product gives 0x7FC00000 if acc is NaN or Inf of the opposite sign, and
+the Inf product otherwise.
+
+A finite product is P = ma x mb x 2^(ea+eb-s), exact in 16 bits, where ma and
+mb are the 8-bit significands. The result is acc + P rounded once to FP32 with
+round to nearest, ties to even. Subnormal results are kept (gradual underflow),
+and a sum at or above (2 - 2^-24) x 2^127 in magnitude becomes Inf of its
+sign. An exactly zero sum gives +0. A nonzero sum that rounds to zero keeps its
+sign. If acc is NaN the result is 0x7FC00000, and if acc is Inf the result is
+acc.
+
+Every NaN the element produces is 0x7FC00000, and no flags are raised. An
+unchanged acc is passed on bit for bit, including -0. The accumulators start a
+tile at +0 and never hold a NaN other than 0x7FC00000.
+
+5.3 Accumulation order
+----------------------
+
+Each entry C[row][col] is updated in this order: for each chunk in K order, for
+each pass in the list order of section 3.4, for k = 0 to 15 within the chunk.
+The order is part of the result, because each update rounds. A tile of one
+chunk in three-pass mode with every A = 1 + 2^-8 and every B = 1 gives exactly
+16.0625 in every entry, and two chunks give 32.125.
+
+5.4 Accuracy
+------------
+
+Three-pass mode omits the pairs (m,m), (l,h), (h,l) and smaller ones. For
+normal operands these are below 2^-13 of the product. Six-pass mode omits only
+(m,l), (l,m) and (l,l), which are below 2^-21 of the product. Each update adds
+one rounding of the running sum. An operand below 2^-141 has a marker for h and
+a zero m, so in three-pass mode it contributes nothing, except that Inf times
+it stays Inf. For example, A = 2^-149 times B = 2^127 x (1 + 255 x 2^-23) gives
+exactly 2^-22 in six-pass mode, against a true product 3 x 10^-5 larger, and +0
+in three-pass mode.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+The block has three clock inputs, listed below.
+
+============ ========= ======================= ==========================================================
+Clock        Period    Source                  Use
+============ ========= ======================= ==========================================================
+core_clk     1.25 ns   port                    Every unit except the control registers
+ctrl_clk     2.5 ns    port                    AXI4-Lite and registers. Synchronous divide-by-two of
+                                               core_clk, rising edges aligned with every second core_clk
+                                               rising edge
+test_clk     4.0 ns    port                    Shift and capture, asynchronous to both
+============ ========= ======================= ==========================================================
+
+Paths between core_clk and ctrl_clk are timed as synchronous. A ctrl_clk level
+is stable for two core cycles. A core event that the control side must see is
+held as a level until the control side acknowledges it, in a four-phase
+handshake. The AXI4-Lite ports are timed against ctrl_clk.
+
+6.2 Resets
+----------
+
+Each reset input is asynchronous and active low. It passes through a
+two-flop synchronizer (``mxu_sync``) into a synchronous reset of its own
+domain, so assertion and release both take 2 to 3 edges of the domain clock.
+All other flops use synchronous resets, because ASAP7 has no scan flop with an
+asynchronous reset. The synchronizer flops are not scan flops. The effect of
+each reset alone is listed below and detailed in the Ajman-MXU interface.
+
+============ ============================== ========================================================
+Reset        Domain                         Effect alone
+============ ============================== ========================================================
+core_rst_n   core_clk logic except the ring Aborts the job, idles both streams, keeps the
+                                            accumulator contents
+ctrl_rst_n   ctrl_clk logic                 Registers to defaults, AXI4-Lite not ready, a running
+                                            job completes
+============ ============================== ========================================================
+
+The ring stages have no reset. A ring reset released while beats are in flight
+would drop them, and the ring's latency is fixed at two cycles for the whole
+tile ring. Two cycles with ``ring_in_valid`` low clear the valid bits after
+power-up.
+
+6.3 Modes
+---------
+
+The ports ``test_mode`` and ``scan_en`` select the three modes, which are also
+the sign-off modes.
+
+========= ========== ========= ========================================================
+Mode      test_mode  scan_en   Group clocks
+========= ========== ========= ========================================================
+func      0          any       core_clk, and ctrl_clk for the control registers
+shift     1          1         test_clk from tap g of the delay line for group g
+capture   1          0         test_clk from tap 0 for every group
+========= ========== ========= ========================================================
+
+7 Scan
+======
+
+7.1 Groups and clocks
+---------------------
+
+The scan flops are divided into four shift groups, g0 to g3, each holding 22 to
+28% of them. Units are assigned to groups through their clock connection in
+the top module, in data-flow order from the load and operand buffers (g0) to
+the drain and control (g3). The assignment is tuned to the synthesis counts.
+
+The delay line ``mxu_clock_delay`` gives taps of test_clk at 0, 200, 400 and
+600 ps at the typical corner, about 0, 290, 580 and 870 ps at SS. For each group
+g, ``mxu_clocks`` forms:
+
+* ``scan_en_retimed[g]``, a flop on the falling edge of tap g with D =
+  ``scan_en``, without reset and not a scan flop
+* ``scan_en_group[g]`` = ``scan_en_retimed[g]`` AND ``test_mode``
+* ``group_test_clk[g]`` = tap g while ``scan_en_group[g]`` is high, else tap 0
+* ``group_clk[g]`` = ``group_test_clk[g]`` while ``test_mode`` is high, else
+  core_clk, and ``ctrl_group_clk`` in the same way from group 3 and ctrl_clk
+
+The falling-edge retiming switches each tap mux while both of its inputs are
+low. In functional mode test_clk may be stopped, which leaves the retiming flop
+without clock or reset, so its output is gated with ``test_mode``. All clock
+muxes sit together at the clock root, so in functional mode the four group
+trees start from one point and are balanced against each other.
+
+7.2 Clock gates
+---------------
+
+``mxu_clock_gate`` wraps the kit ICG with ENA = enable AND NOT scan_enable and
+SE = test_enable. Logic clock gates take ``scan_en_group[g]`` as their test
+enable. In shift the gated clocks then run, and in capture the functional
+enable decides, so a stuck enable is observable. Macro clock gates take a test
+enable of 0, so macro clocks stop while shifting.
+
+7.3 Chains
+----------
+
+There are 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, whose lengths
+differ by at most 10 flops. The groups are concatenated in shift order g0 to g3
+and cut into 16 chains, ordered by location within each group. A lockup latch
+(DLLx1, transparent while the launching clock is low) is placed at each group
+crossing, and behind ``scan_in`` for every chain that starts outside g0,
+because the tester launches on tap 0. No chain ends on the first stage of a
+synchronizer. ``scan_in`` and ``scan_out`` are gated by ``test_mode`` next to
+their pins. Scan flops, lockup latches and stitching are inserted by the layout
+scripts after the floorplan and the first global placement.
+
+7.4 Timing in shift
+-------------------
+
+In shift only the scan paths are timed. Every scan flop selects SI, so its D
+checks are not timed. Clock-gate enables are forced inactive, and the macros'
+clocks are stopped. The functional outputs are not compared in shift, so they
+are not timed. Without these exceptions a functional path from an early group
+into a later one would need up to 870 ps of hold padding at SS, while the
+lockup latches cover only the chain links.
+
+``scan_en`` is held by case analysis in ``func`` and ``shift`` and timed in
+``capture``, where it must reach every retiming flop within the test budget.
+The scan port registers sit on different taps, so the sign-off configuration
+lists them as registers clocked apart, with the stagger as the reason.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is a rectangle of about 2.2 to 1, long side east-west, at 52%
+starting utilization of standard cells and macros over the core. The first
+estimate is derived below. The floorplan script recomputes the outline from
+the synthesized area, and the outline is frozen at RTL freeze.
+
+================================== ============= ============================================
+Quantity                           Estimate      Derivation
+================================== ============= ============================================
+Standard cells                     5,500 um2     48,000 instances x 0.115 um2
+A term macros                      2,107 um2     3 x 16.72 x 42.0 um
+B term macros                      1,053 um2     3 x 8.36 x 42.0 um
+Accumulator macros                 936 um2       4 x 8.36 x 28.0 um
+Core area                          18,500 um2    (5,500 + 4,096) / 0.52
+Core outline                       202 x 92 um   height sqrt(18,500 / 2.2), width 2.2 x height
+================================== ============= ============================================
+
+8.2 Regions
+-----------
+
+The floorplan follows the data flow from the south pins through the operand
+buffers and the array to the drain. The regions are listed below.
+
+========================== ====================================================================
+Region                     Place
+========================== ====================================================================
+Ring stage 1, ring inputs  Column at least 14 um wide along the west edge
+Ring stage 2, ring outputs Column at least 14 um wide along the east edge
+Operand macros             North edge, west part, A and B macro of one term as a facing pair
+                           (MY beside R0) with a 6 um pin channel between them
+Accumulator macros         North edge, east part, as two facing pairs (rows 0 and 1, rows 2
+                           and 3) about 30 um apart, each pair above its array rows
+Load and splitters         South-west, under the operand macros, next to the ``s_axis`` pins
+Feed and B register        Centre, between the operand channels and the array
+Array                      Centre-east, element pair r under accumulator r
+Drain                      South-east, next to the ``m_axis`` pins
+Control and clock root     South centre, next to the AXI4-Lite, clock and test pins
+========================== ====================================================================
+
+Macros keep the orientations R0, MY, MX or R180, so their pins stay on a
+vertical edge reached by M4. Each macro has a halo, and gaps between macros
+that are too narrow for tapped rows are blocked. Rows shorter than 14 um beside
+a macro get no tap cells, which sets the width of the ring columns. The north
+band then uses about 14 + 93 + 23 + 30 + 23 + 14 = 197 um of the 202 um width
+before halos, where 93 um is the three operand pairs (16.72 + 6 + 8.36 um
+each) and 23 um is one accumulator pair (8.36 + 6 + 8.36 um).
+
+The ring pins are spread over the full height of the west and east edges on M4
+and M6. Every other pin is on the south edge.
+
+8.3 Ring and broadcast routing
+------------------------------
+
+The ring's 513 wires run the full width. Over the macros only M5 to M7 are
+free, so the ring uses M6 there and M4 and M6 over the logic. A core height of
+92 um gives about 1,440 M6 tracks, of which the ring needs 36%. Any M6 power
+structure must leave at least 600 M6 tracks free across the core height. The
+A and B broadcasts run from the feed to the array north-south on M5 and M7
+where they cross the ring. Ring repeaters are placed in the logic band.
+
+8.4 Power grid
+--------------
+
+The grid is made of M1 and M2 rails, vertical M5 straps, and an M8 and M9 mesh
+reached through via stacks from M5. Signals use M1 to M7 and never M8 or M9.
+VDD and VSS bumps each lie on a 50 um grid, offset from each other. Each bump
+feeds the M9 straps that cross its pad (about 20 um across), and those points
+are the sources of the IR analysis. The budget covers the block's own grid from
+these points down to the cell rails. The drop above them belongs to the levels
+above, since drops at different levels add.
+
+The static drop limit is 3% per rail at 1.25 times the peak power. The drop is
+linear in current, so the specification's limit at the peak power itself is
+3% / 1.25 = 2.4%. The peak is the power of the six-pass workload with random
+operands and the ring toggling every cycle, taken over the steady compute
+window only. The window excludes the first load and the drain, because a
+six-pass tile of one chunk spends only 6,144 of about 6,800 cycles in compute
+(after about 403 load cycles and before 256 drain cycles), so an average over
+the whole run understates the peak. Shift with random fill is judged in the
+same way over its shift window.
+
+The macro powers used for IR are estimates from the typical-only views.
+
+============================= ========== ========== ==================
+Macro                         Count      Each       Total
+============================= ========== ========== ==================
+Operand buffer                6          1.2 mW     7.2 mW
+Accumulator                   4          2.5 mW     10.0 mW
+============================= ========== ========== ==================
+
+The macros draw no power in shift. The first estimate for the block is about
+50 mW, or 2.7 W/mm2 over 18,500 um2. Scaled from an ASAP7 grid at 1.6 W/mm2
+this gives about 2.2% with pad-sized feeds and 4.6% with one point per bump,
+so the budget is tight. The accumulators are the densest load (10 mW in 45 by
+28 um if placed side by side), which is why their pairs are 30 um apart. Strap
+widths and pitches are set from an IR run on the first floorplan with the
+macro powers in, and that run must show at most 2.0% before routing starts.
+
+9 Timing
+========
+
+9.1 Clocks and corners
+----------------------
+
+Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV and
+extracted parasitics. The clock uncertainties are listed below.
+
+========= ========== ========= ================== ==================
+Mode      Clock      Period    Setup uncertainty  Hold uncertainty
+========= ========== ========= ================== ==================
+func      core_clk   1.25 ns   38 ps              8 ps
+func      ctrl_clk   2.5 ns    38 ps              8 ps
+shift     test_clk   4.0 ns    120 ps             8 ps
+capture   test_clk   4.0 ns    120 ps             8 ps
+========= ========== ========= ================== ==================
+
+9.2 Port budgets
+----------------
+
+The port budgets are the specification's and stand in the locked limits. Each
+is the external delay as a share of the clock period.
+
+=================== ========================================== =========== ============
+Interface           Ports                                      Clock       Budget
+=================== ========================================== =========== ============
+Load stream         ``s_axis_*``                               core_clk    0.50 ns in and out
+Drain stream        ``m_axis_*``                               core_clk    0.56 ns in and out
+Ring in             ``ring_in_*``                              core_clk    0.675 ns
+Ring out            ``ring_out_*``                             core_clk    0.625 ns
+Control             ``s_axil_*``, ``irq``                      ctrl_clk    1.0 of 2.5 ns
+Test, every port    in ``shift`` and ``capture``               test_clk    1.6 of 4 ns
+=================== ========================================== =========== ============
+
+9.3 Pipelining
+--------------
+
+Every top-level output except ``scan_out`` is driven by a flop or a tie. The
+macro outputs and the accumulator read data are registered next to their
+macros. The element is pipelined in six stages, which leaves each stage about
+1.05 ns of logic at SS after uncertainty, OCV, setup and clock-to-output.
+
+The ring input leaves 1,250 - 675 - 38 = 537 ps from pin to stage 1, and the
+output leaves 1,250 - 625 - 38 = 587 ps from stage 2 to pin. Both stages
+therefore sit at their edges, and the span between them, which crosses nearly
+the full width over the macros and the array, has the whole cycle.
+
+10 Size parameter
+=================
+
+``COLS`` is the number of array columns, legal from 1 to 2 and built as 2.
+Only ``COLS = 2`` is signed off. The ports, registers, stream formats and
+numerics do not change with ``COLS``, and the ID register reports it in bits
+7:0. The sizes that follow from it are listed below.
+
+================================== ============= ============= =====================================
+Quantity                           COLS = 1      COLS = 2      Rule
+================================== ============= ============= =====================================
+Elements                           4             8             4 x COLS
+Products per cycle                 4             8             4 x COLS
+Cycles per pass                    2,048         1,024         8,192 / (4 x COLS)
+Cycles per chunk, three-pass       6,144         3,072         3 x cycles per pass
+Cycles per chunk, six-pass         12,288        6,144         6 x cycles per pass
+Accumulator entries per element    128           64            512 / (4 x COLS)
+================================== ============= ============= =====================================
+
+With ``COLS = 1`` the schedule is k, then column half (0 and 1), then a, then
+b. Element (r, 0) handles column 2b plus the half and writes only that half of
+the word through ``wmask_in``, so every entry still recurs every 64 cycles.
+Only ``COLS = 2`` meets the throughput of 8 products per cycle.
+
+11 Figures from runs
+====================
+
+The figures below come from the implementation runs and are recorded in
+``runs/``. Until a run has produced a figure it is marked as not yet known.
+
+================================== =============================== ===========================================
+Figure                             Plan                            Measured
+================================== =============================== ===========================================
+Standard cell instances            48,000                          to be set at the first synthesis
+Standard cell area                 5,500 um2                       to be set at the first synthesis
+Core outline                       202 x 92 um                     to be set at the first synthesis
+Scan flops per group               22 to 28% each                  to be set at the first synthesis
+Peak functional power              about 50 mW                     to be set at the first power run
+Static IR drop at floorplan        at most 2.0%                    to be set at the first floorplan IR run
+Three-pass chunk cycles            3,072                           to be set at the first testbench run
+================================== =============================== ===========================================
+
+The macro timing and power behind these figures are estimates, because the
+macros have typical-only Liberty views.
