@@ -1,0 +1,106 @@
+# =============================================================================
+# tools.mk
+# Command lines of the synthesis, layout, simulation and equivalence tools
+# =============================================================================
+
+GATESYN            := gatesyn
+LAYPNR             := $(shell command -v laypnr)
+POPPY              := poppy
+EQCHECK            := eqcheck
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+# tools/synth.tcl reads its settings from these words.
+SYNTH_COMMAND       = SYNTH_LIBS="$(SYNTH_LIBS)" $(GATESYN) tools/synth.tcl \
+                        top=$(TOP) \
+                        netlist=$(SYNTH_NETLIST) \
+                        sdc=$(FUNC_SDC) \
+                        stages=$(SYNTH_DIR)/stages \
+                        threads=$(THREADS)
+
+define synthesize
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_COMMAND) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -40 $(SYNTH_DIR)/synth.log; false)
+	grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH_DIR)/synth.log || true
+endef
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+
+# The synthesized netlist and its constraints are handed to the flow by hand,
+# and make is told to take them as old, so no flow step synthesizes again.
+FLOW_MAKE           = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                        DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+                        WORK_HOME=$(FLOW_WORK) \
+                        SDC_FILE=$(CURDIR)/$(FUNC_SDC) \
+                        SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) \
+                        OPENROAD_EXE=$(LAYPNR) \
+                        -o $(FLOW_RESULTS)/1_2_yosys.v \
+                        -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+flow_step           = $(FLOW_MAKE) $(1)
+
+# Netlist of a saved stage, without tap cells: $(1) database, $(2) netlist.
+define write_layout_netlist
+	printf '%s\n' "read_db $(1)" "write_verilog -remove_cells {TAPCELL*} $(2)" > $(2).tcl
+	$(LAYPNR) -exit -no_init -threads $(THREADS) $(2).tcl > $(2).log 2>&1 || (tail -5 $(2).log; false)
+endef
+
+# -----------------------------------------------------------------------------
+# Simulation
+# -----------------------------------------------------------------------------
+
+SIM_COMMAND         = $(POPPY) sim --top $(SIM_TOP) --seed $(SIM_SEED) \
+                        $(foreach model,$(SIM_CELL_MODELS),-v $(model)) $(SIM_SOURCES)
+
+# One run of the testbench: $(1) is the run's name, passed as +test. A run
+# passes only with the bench's own pass line, not by its exit code alone.
+define simulate
+	mkdir -p $(SIM_DIR)
+	$(SIM_COMMAND) +test=$(1) > $(SIM_DIR)/$(1).log 2>&1 || (tail -20 $(SIM_DIR)/$(1).log; false)
+	grep -E "^FIGURE" $(SIM_DIR)/$(1).log || true
+	grep -q "BENCH PASS" $(SIM_DIR)/$(1).log || (tail -20 $(SIM_DIR)/$(1).log; false)
+endef
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+
+# The checker refuses paths through a symbolic link and inputs in its working
+# folder, so it runs in the resolved folder with its inputs one level below.
+EQ_REAL             = $(realpath $(BUILD))/equivalence
+
+comma              := ,
+quoted_list         = $(subst ' ','$(comma) ',$(foreach word,$(1),'$(word)'))
+
+define equivalence
+	rm -rf $(EQ_REAL) && mkdir -p $(EQ_REAL)/in
+	$(GATESYN) ref --top $(TOP) --threads $(THREADS) \
+	    $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
+	    --findings $(EQ_REAL)/in/findings.txt -o $(EQ_REAL)/in/ref.v $(RTL_FILES)
+	cp $(EQ_NETLIST) $(EQ_REAL)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_REAL)/in/stages
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/net.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: '$(TOP)'" \
+	    "verilog_design2_top: '$(TOP)'" \
+	    "liberty_files: [$(call quoted_list,$(EQ_LIBS))]" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: [$(call quoted_list,$(EQ_CLOCKS))]" \
+	    "constants: {scan_en: 0, test_mode: 0}" \
+	    "control_rule: off" \
+	    "hints: ['in/stages']" \
+	    "budget_wall_s: 1800" \
+	    "threads: $(THREADS)" \
+	    "report_json: 'report.json'" \
+	    > $(EQ_REAL)/job.yaml
+	cd $(EQ_REAL) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	    tail -5 eqcheck.log; exit $$status
+endef
