@@ -1,0 +1,71 @@
+# =============================================================================
+# config.mk
+# Layout flow settings of the mxu block
+# =============================================================================
+
+MXU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# -----------------------------------------------------------------------------
+# Design and inputs
+# -----------------------------------------------------------------------------
+
+export DESIGN_NAME         = mxu
+export DESIGN_NICKNAME     = mxu
+export PLATFORM            = asap7
+
+export SYNTH_NETLIST_FILES ?= $(MXU_ROOT)/build/synth/mxu.v
+export SDC_FILE            ?= $(MXU_ROOT)/constraints/mxu_func.sdc
+
+export NUM_CORES           = 8
+
+# -----------------------------------------------------------------------------
+# Libraries and corners
+# -----------------------------------------------------------------------------
+
+# The first threshold named gives the flops, taps and clock buffers.
+export ASAP7_USE_VT        = LVT RVT SLVT
+export CORNER              = WC
+export CORNERS             = slow fast
+
+MACRO_NAMES                = fakeram_256x64 fakeram7_256x32 fakeregfile_64x64
+MACRO_LEFS                 = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+MACRO_LIBS                 = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+export ADDITIONAL_LEFS     = $(MACRO_LEFS)
+export ADDITIONAL_LIBS     = $(MACRO_LIBS)
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# DFFHQx4 has no scan twin, so every register must land on a DFFHQN cell.
+# The platform assigns this list unconditionally, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
+
+# The register files ship without a layout view.
+export GDS_ALLOW_EMPTY     = fake.*
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+export PRE_FLOORPLAN_TCL   = $(MXU_ROOT)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(MXU_ROOT)/flow/scan_insert.tcl
+export IO_CONSTRAINTS      = $(MXU_ROOT)/flow/pins.tcl
+export PDN_TCL             = $(MXU_ROOT)/flow/pdn.tcl
+
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_TCL = $(MXU_ROOT)/flow/scan_stitch.tcl
+
+export PLACE_DENSITY       = 0.62
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
