@@ -1,0 +1,18 @@
+# =============================================================================
+# mxu-shift.toml
+# Sign-off of mxu on the scan shift workload
+# =============================================================================
+
+include = ["signoff/mxu.limits.toml", "signoff/mxu.common.toml"]
+
+[power]
+mode     = "shift"
+workload = "test=shift"
+from_ns  = "shift_window_start_ns"
+to_ns    = "shift_window_end_ns"
+
+# The macro clocks are stopped while shifting.
+[power.macro_mw]
+fakeram_256x64    = 0.0
+fakeram7_256x32   = 0.0
+fakeregfile_64x64 = 0.0
