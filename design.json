@@ -71,7 +71,8 @@
       "+test=reset_ctrl",
       "+test=registers",
       "+test=ring",
-      "+test=shift"
+      "+test=shift",
+      "+test=configuration"
     ]
   },
   "spec": "doc/specification.rst",
