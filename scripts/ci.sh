@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# =============================================================================
+# ci.sh
+# Continuous integration steps and their tally
+# =============================================================================
+
+# Each step is a make target. Every step runs even after a failure, so one
+# run shows all that is broken, and the tally line closes the output.
+
+passed=0
+failed=0
+failed_steps=""
+
+run_step() {
+  local name=$1
+  shift
+  echo "=== ${name}"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== ${name}: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failed_steps="${failed_steps} ${name}"
+    echo "=== ${name}: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# -----------------------------------------------------------------------------
+# Function
+# -----------------------------------------------------------------------------
+
+run_step model-test          make model-test
+run_step signoff-function    make signoff-function
+
+# -----------------------------------------------------------------------------
+# Layout through placement
+# -----------------------------------------------------------------------------
+
+run_step place               make place
+run_step check-placed        make check-placed
+run_step equivalence         make equivalence-placed
+run_step signoff-early       make signoff-early
+run_step check-floorplan     make check-floorplan
+run_step check-cases         make check-cases
+
+# -----------------------------------------------------------------------------
+# Tally
+# -----------------------------------------------------------------------------
+
+if [ "${failed}" -gt 0 ]; then
+  echo "failed steps:${failed_steps}"
+fi
+echo "ci: ${passed} passed, ${failed} failed"
+[ "${failed}" -eq 0 ]
