@@ -43,10 +43,34 @@ FLOW_MAKE           = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 flow_step           = $(FLOW_MAKE) $(1)
 
+# A script of flow/ in its own session: $(1) script, $(2) log, with the
+# settings that it reads passed in the environment before the call.
+define layout_script
+	$(LAYPNR) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1 || (tail -20 $(2); false)
+endef
+
 # Netlist of a saved stage, without tap cells: $(1) database, $(2) netlist.
 define write_layout_netlist
 	printf '%s\n' "read_db $(1)" "write_verilog -remove_cells {TAPCELL*} $(2)" > $(2).tcl
 	$(LAYPNR) -exit -no_init -threads $(THREADS) $(2).tcl > $(2).log 2>&1 || (tail -5 $(2).log; false)
+endef
+
+# DEF of a saved stage, for checks that read DEF: $(1) database, $(2) DEF.
+define write_layout_def
+	printf '%s\n' "read_db $(1)" "write_def $(2)" > $(2).tcl
+	$(LAYPNR) -exit -no_init -threads $(THREADS) $(2).tcl > $(2).log 2>&1 || (tail -5 $(2).log; false)
+endef
+
+# Constraints, macros and supplies of a placed stage: $(1) database, $(2)
+# constraints, $(3) log.
+placed_check_command = CHECK_DB=$(1) CHECK_SDC=$(2) CHECK_LIBS="$(SYNTH_LIBS)" \
+                        CHECK_LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef" \
+                        $(LAYPNR) -exit -no_init -threads $(THREADS) scripts/check_placed.tcl
+
+define placed_check
+	mkdir -p $(dir $(3))
+	$(call placed_check_command,$(1),$(2)) > $(3) 2>&1 || (grep -E "^(PASS|FAIL)|^      " $(3); false)
+	grep -E "^(PASS|FAIL)" $(3)
 endef
 
 # -----------------------------------------------------------------------------
