@@ -30,14 +30,15 @@ SIM_SOURCES        := $(sort $(wildcard models/*.v)) $(RTL_FILES) tb/mxu_tb_pkg.
 SIM_CELL_MODELS    := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 SIM_SEED           ?= 1
 SIM_RUNS           ?= workload three_pass special alternate backpressure equal_operands \
-                      reset_core reset_ctrl registers ring shift
+                      reset_core reset_ctrl registers ring shift configuration
 
 PLACED_NETLIST     := $(FLOW_RESULTS)/3_place.v
 EQ_NETLIST         ?= $(PLACED_NETLIST)
 EQ_CLOCKS          := core_clk ctrl_clk test_clk
 EQ_LIBS             = $(SYNTH_LIBS)
 
-.PHONY: all synth floorplan place sim equivalence clean
+.PHONY: all synth floorplan ir-floorplan place cts clock-report grt route final gds sources picture offsets signoff \
+        ci model-test signoff-function check-placed equivalence-placed signoff-early sim equivalence clean
 
 all: place
 
@@ -72,11 +73,22 @@ $(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/floorplan.tc
 $(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb
 	$(call flow_step,do-2_2_floorplan_macro)
 
-$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb
+$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb flow/clock_root.tcl
 	$(call flow_step,do-2_3_floorplan_tapcell)
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl
 	$(call flow_step,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
+
+# Static IR drop of the floorplan at the bumps, with the logic spread over the
+# free rows. It fails above 2.0% on either rail.
+IR_FLOORPLAN_DIR   := $(BUILD)/backend/ir_floorplan
+
+ir-floorplan: $(FLOW_RESULTS)/2_floorplan.odb flow/ir_floorplan.tcl flow/bumps.tcl
+	mkdir -p $(IR_FLOORPLAN_DIR)
+	MXU_FLOW=$(CURDIR)/flow PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	IR_DATABASE=$< IR_OUTPUT=$(IR_FLOORPLAN_DIR) \
+	    $(call layout_script,flow/ir_floorplan.tcl,$(IR_FLOORPLAN_DIR)/ir.log)
+	grep -E "^IR" $(IR_FLOORPLAN_DIR)/ir.log
 
 # -----------------------------------------------------------------------------
 # Placement
@@ -96,11 +108,174 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/3_2_place_iop.odb flow/scan_st
 $(FLOW_RESULTS)/3_4_place_resized.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(call flow_step,do-3_4_place_resized)
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_4_place_resized.odb
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_4_place_resized.odb flow/detail_place.tcl
 	$(call flow_step,do-3_5_place_dp do-3_place do-3_place.sdc)
 
 $(PLACED_NETLIST): $(FLOW_RESULTS)/3_place.odb
 	$(call write_layout_netlist,$<,$@)
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.tcl flow/cts_post.tcl
+	$(call flow_step,do-4_1_cts)
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb
+	$(call flow_step,do-4_cts)
+
+# Insertion delay and skew of each tree at the three corners, from the tree's
+# database or, with CLOCK_STAGE=6_final, from the extracted final layout.
+CLOCK_STAGE        ?= 4_cts
+CLOCK_CORNERS      := SS TT FF
+CLOCK_REPORT_DIR   := $(BUILD)/backend/clock_$(CLOCK_STAGE)
+
+clock-report: $(FLOW_RESULTS)/$(CLOCK_STAGE).odb flow/clock_report.tcl
+	mkdir -p $(CLOCK_REPORT_DIR)
+	for corner in $(CLOCK_CORNERS); do \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CLOCK_CORNER=$$corner \
+	  CLOCK_DATABASE=$< CLOCK_SDC=$(FUNC_SDC) \
+	  $(if $(filter 6_final,$(CLOCK_STAGE)),CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef) \
+	      $(call layout_script,flow/clock_report.tcl,$(CLOCK_REPORT_DIR)/$$corner.log) || exit 1; \
+	  sed -n '/^Clock trees at/,/^$$/p' $(CLOCK_REPORT_DIR)/$$corner.log; \
+	done
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route.tcl
+	$(call flow_step,do-5_1_grt)
+
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(call flow_step,do-5_2_route)
+
+# The routed and filled database goes through the hold repair of each test
+# mode at each corner, each followed by routing, on its way to 5_route.odb,
+# which the final stages read.
+ECO_DIR            := $(BUILD)/backend/eco
+ECO_STEPS          := shift:SLOW shift:FAST capture:SLOW capture:FAST
+ECO_SETTINGS       := SLOW_LIB_FILES FAST_LIB_FILES FILL_CELLS RCX_RULES DONT_USE_CELLS
+ECO_ENV             = . $(ECO_DIR)/settings.sh && \
+                      ECO_FILL_CELLS="$$FILL_CELLS" ECO_DONT_USE="$$DONT_USE_CELLS" \
+                      ECO_REPORTS=$(ECO_DIR) ECO_HOLD_MARGIN=2 \
+                      MXU_FLOW=$(CURDIR)/flow MXU_CONSTRAINTS=$(CURDIR)/constraints \
+                      PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb flow/eco.tcl flow/eco_route.tcl $(wildcard constraints/*.sdc)
+	$(call flow_step,do-5_3_fillcell do-5_route.sdc)
+	mkdir -p $(ECO_DIR)
+	$(FLOW_MAKE) $(addprefix print-,$(ECO_SETTINGS)) \
+	    | sed -n "s/^\([A-Z0-9_]*\): \(.*\)$$/export \1='\2'/p" > $(ECO_DIR)/settings.sh
+	cp $(FLOW_RESULTS)/5_3_fillcell.odb $(ECO_DIR)/eco.odb
+	for step in $(ECO_STEPS); do \
+	  mode=$${step%:*}; corner=$${step#*:}; name=$${mode}_$$corner; \
+	  $(ECO_ENV) ECO_LIBS="$$(eval echo \$$$${corner}_LIB_FILES)" ECO_MODE=$$mode ECO_CORNER=$$corner \
+	  ECO_INPUT=$(ECO_DIR)/eco.odb ECO_OUTPUT=$(ECO_DIR)/eco_placed.odb \
+	      $(call layout_script,flow/eco.tcl,$(ECO_DIR)/$$name.log) || exit 1; \
+	  $(ECO_ENV) ECO_LIBS="$$SLOW_LIB_FILES" ECO_INPUT=$(ECO_DIR)/eco_placed.odb ECO_OUTPUT=$(ECO_DIR)/eco.odb \
+	      $(call layout_script,flow/eco_route.tcl,$(ECO_DIR)/$${name}_route.log) || exit 1; \
+	  echo "$$name: $$(grep -E 'RSZ-0032|wires of' $(ECO_DIR)/$$name.log | tr '\n' ' ')"; \
+	  grep -E "DRT-0199" $(ECO_DIR)/$${name}_route.log | tail -1; \
+	done
+	cp $(ECO_DIR)/eco.odb $@
+
+# -----------------------------------------------------------------------------
+# Final database and layout
+# -----------------------------------------------------------------------------
+
+final: $(FLOW_RESULTS)/6_final.def
+
+gds: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb flow/final.tcl
+	$(call flow_step,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	$(call flow_step,do-gds)
+
+# Bump feed points of the final die for the sign-off drop check.
+sources: signoff/mxu.sources.toml
+
+signoff/mxu.sources.toml: $(FLOW_RESULTS)/6_final.odb flow/bump_sources.tcl flow/bumps.tcl
+	mkdir -p $(BUILD)/backend
+	MXU_FLOW=$(CURDIR)/flow SOURCES_DATABASE=$< SOURCES_FILE=$@ \
+	    $(call layout_script,flow/bump_sources.tcl,$(BUILD)/backend/sources.log)
+	grep -E "^Sources" $(BUILD)/backend/sources.log
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.def
+
+# Picture of the routed layout, without the M8 and M9 straps.
+PICTURE            := $(BUILD)/backend/layout.png
+
+picture: $(PICTURE)
+
+$(PICTURE): $(FLOW_RESULTS)/6_final.def flow/picture.tcl
+	mkdir -p $(dir $@)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/picture.tcl > $(BUILD)/backend/picture.log 2>&1 \
+	    || (tail -5 $(BUILD)/backend/picture.log; false)
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# Chain heads and tails follow the stitch, so the list of registers clocked
+# apart is written anew from the chain description of each placement.
+SCAN_CHAIN_FILE    := $(FLOW_RESULTS)/mxu_scan_chains.txt
+SIGNOFF_JOBS       ?= 12
+
+offsets: signoff/mxu.offsets.toml
+
+signoff/mxu.offsets.toml: $(FLOW_RESULTS)/3_place.odb scripts/scan_offsets.py
+	python3 -B scripts/scan_offsets.py $(SCAN_CHAIN_FILE) $@
+
+# One whole run at a time, the functional workload first, then the shift
+# workload's power and drop (all else in that variant equals the first run),
+# then the project's own checks. Every part runs even after a failure.
+signoff: $(FLOW_RESULTS)/6_final.gds signoff/mxu.sources.toml signoff/mxu.offsets.toml
+	status=0; \
+	signoff run signoff/mxu.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mxu || status=1; \
+	signoff run signoff/mxu-shift.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mxu-shift || status=1; \
+	$(MAKE) checks LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+# The flow runs through placement, and the placed design is held to its
+# constraints, macros and supplies after global placement.
+GLOBAL_PLACED      := $(FLOW_RESULTS)/3_3_place_gp.odb
+PLACED_DEF         := $(BUILD)/ci/3_place.def
+
+ci:
+	scripts/ci.sh
+
+model-test:
+	python3 -B -m unittest discover -s model -t model
+
+signoff-function:
+	signoff run signoff/mxu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-function
+
+check-placed: $(FLOW_RESULTS)/3_place.odb
+	$(call placed_check,$(GLOBAL_PLACED),$(FUNC_SDC),$(BUILD)/ci/check_placed.log)
+
+equivalence-placed: $(FLOW_RESULTS)/3_place.odb
+	$(MAKE) equivalence EQ_NETLIST=$(PLACED_NETLIST)
+
+$(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb
+	mkdir -p $(dir $@)
+	$(call write_layout_def,$<,$@)
+
+signoff-early: $(PLACED_DEF) signoff/mxu.offsets.toml
+	signoff run signoff/mxu.toml --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-early
 
 # -----------------------------------------------------------------------------
 # Simulation
@@ -128,3 +303,239 @@ equivalence: $(EQ_NETLIST)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BUILD)/flow $(SIM_DIR) $(BUILD)/equivalence
+
+# -----------------------------------------------------------------------------
+# Own checks
+# -----------------------------------------------------------------------------
+
+# The floorplan and scan check, the tap delays, the scan shift simulation
+# and the four-state reset check run on the latest layout unless a database
+# or netlist is named. Outputs stay in build/checks.
+CHECK_DIR           := $(BUILD)/checks
+CHECK_SETTINGS_FILE := $(CHECK_DIR)/flow_settings.sh
+CHECK_SETTINGS      := MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TAP_CELL_NAME \
+                       TECH_LEF SC_LEF ADDITIONAL_LEFS ADDITIONAL_LIBS SET_RC_TCL \
+                       WC_NLDM_LIB_FILES TC_NLDM_LIB_FILES BC_NLDM_LIB_FILES
+
+LAYOUT_DB           ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb) $(FLOW_RESULTS)/3_place.odb)
+LAYOUT_SPEF         ?= $(if $(filter %6_final.odb,$(LAYOUT_DB)),$(wildcard $(FLOW_RESULTS)/6_final.spef))
+SCAN_CHAINS         ?= $(FLOW_RESULTS)/mxu_scan_chains.txt
+SIM_NETLIST         ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.v) $(CHECK_DIR)/3_place.v)
+SCAN_CORNERS        ?= TT SS FF
+DELAY_TABLE         := $(CHECK_DIR)/delay_line.txt
+MACRO_MODELS        := $(sort $(wildcard models/*.v))
+CASE_DIR            := $(CHECK_DIR)/cases
+
+include tools/checks.mk
+
+.PHONY: checks check-floorplan measure-delay-line scan-shift-sim reset-x-check check-cases FORCE
+
+checks: check-floorplan measure-delay-line scan-shift-sim reset-x-check
+
+$(CHECK_SETTINGS_FILE): $(FLOW_CONFIG)
+	mkdir -p $(CHECK_DIR)
+	$(FLOW_MAKE) $(addprefix print-,$(CHECK_SETTINGS)) > $@.raw
+	sed -n "s/^\([A-Z0-9_]*\): \(.*\)$$/export \1='\2'/p" $@.raw > $@
+
+# The placed netlist is written anew on each run, so it always matches the
+# database that the chain description came from.
+$(CHECK_DIR)/3_place.v: FORCE
+	$(call check_netlist,$(FLOW_RESULTS)/3_place.odb,$@)
+
+check-floorplan: $(CHECK_SETTINGS_FILE)
+	$(call check_layout,scripts/check_floorplan.tcl,$(LAYOUT_DB),CHECK_CHAINS=$(SCAN_CHAINS),$(CHECK_DIR)/floorplan.log)
+
+measure-delay-line: $(CHECK_SETTINGS_FILE)
+	$(call check_layout,scripts/measure_delay_line.tcl,$(LAYOUT_DB),DELAY_TABLE=$(DELAY_TABLE) CHECK_SPEF=$(LAYOUT_SPEF),$(CHECK_DIR)/delay_line.log)
+
+scan-shift-sim: $(addprefix scan-shift-sim-,$(SCAN_CORNERS))
+
+scan-shift-sim-%: $(SIM_NETLIST)
+	python3 -B scripts/scan_shift_sim.py --chains $(SCAN_CHAINS) --netlist $(SIM_NETLIST) \
+	    --corner $* --measured $(DELAY_TABLE) --out $(CHECK_DIR)/scan_shift_$*
+	$(call bench_run,$(call scan_shift_command,$(CHECK_DIR)/scan_shift_$*),$(CHECK_DIR)/scan_shift_$*/sim.log,SCAN SHIFT)
+
+reset-x-check: $(SIM_NETLIST)
+	python3 -B scripts/sim_netlist.py $(SIM_NETLIST) $(CHECK_DIR)/reset_x/netlist.v
+	$(call bench_run,$(call reset_x_command,$(RTL_FILES)),$(CHECK_DIR)/reset_x/rtl.log,RESET X)
+	$(call bench_run,$(call reset_x_command,$(CHECK_DIR)/reset_x/netlist.v),$(CHECK_DIR)/reset_x/netlist.log,RESET X)
+
+# -----------------------------------------------------------------------------
+# Own checks on bad inputs
+# -----------------------------------------------------------------------------
+
+# Each case in tests/cases must make its check fail with the named line. A
+# floorplan case edits a copy of the database, a chains case a copy of the
+# chain description, and the others a copy of the netlist or the stimulus.
+# $(1) command, $(2) log, $(3) line that the failure must show.
+expect_failure       = if $(1) > $(2) 2>&1; then echo "$(2): passed, a failure was expected"; exit 1; fi; \
+                       grep -q -E '$(3)' $(2) || { echo "$(2): failed without '$(3)'"; tail -5 $(2); exit 1; }; \
+                       echo "$(notdir $(basename $(2))): $$(grep -m 1 -E '$(3)' $(2))"
+
+FLOORPLAN_CASES      := $(basename $(notdir $(wildcard tests/cases/floorplan_*.tcl)))
+CHAINS_CASES         := $(basename $(notdir $(wildcard tests/cases/chains_*.sed)))
+
+check-cases: $(addprefix case-,$(FLOORPLAN_CASES) $(CHAINS_CASES) delay_line_stage scan_shift_head_latch reset_x_skip_ctrl \
+             constraint_unmatched)
+
+case-floorplan_%: $(CHECK_SETTINGS_FILE)
+	$(call check_edit,$(LAYOUT_DB),tests/cases/floorplan_$*.tcl,$(CASE_DIR)/floorplan_$*.odb)
+	$(call expect_failure,$(call check_command,scripts/check_floorplan.tcl,$(CASE_DIR)/floorplan_$*.odb,CHECK_CHAINS=$(SCAN_CHAINS)),$(CASE_DIR)/floorplan_$*.log,^FAIL +$*)
+
+case-chains_%: $(CHECK_SETTINGS_FILE)
+	mkdir -p $(CASE_DIR)
+	sed -f tests/cases/chains_$*.sed $(SCAN_CHAINS) > $(CASE_DIR)/chains_$*.txt
+	$(call expect_failure,$(call check_command,scripts/check_floorplan.tcl,$(LAYOUT_DB),CHECK_CHAINS=$(CASE_DIR)/chains_$*.txt),$(CASE_DIR)/chains_$*.log,^FAIL +$*)
+
+case-delay_line_stage: $(CHECK_SETTINGS_FILE)
+	$(call check_edit,$(LAYOUT_DB),tests/cases/delay_line_stage.tcl,$(CASE_DIR)/delay_line_stage.odb)
+	$(call expect_failure,$(call check_command,scripts/measure_delay_line.tcl,$(CASE_DIR)/delay_line_stage.odb),$(CASE_DIR)/delay_line_stage.log,^FAIL +tap 2)
+
+case-scan_shift_head_latch: $(SIM_NETLIST)
+	python3 -B scripts/scan_shift_sim.py --chains $(SCAN_CHAINS) --netlist $(SIM_NETLIST) \
+	    --corner TT --out $(CASE_DIR)/scan_shift_head_latch
+	sed -i -f tests/cases/scan_shift_head_latch.sed $(CASE_DIR)/scan_shift_head_latch/netlist.v
+	$(call expect_failure,$(call scan_shift_command,$(CASE_DIR)/scan_shift_head_latch),$(CASE_DIR)/scan_shift_head_latch.log,SCAN SHIFT FAIL)
+
+case-reset_x_skip_ctrl:
+	mkdir -p $(CASE_DIR)
+	$(call expect_failure,$(call reset_x_command,$(RTL_FILES),-f tests/cases/reset_x_skip_ctrl.f),$(CASE_DIR)/reset_x_skip_ctrl.log,RESET X FAIL)
+
+FORCE:
+
+# -----------------------------------------------------------------------------
+# Hand-off
+# -----------------------------------------------------------------------------
+
+# Views of the routed layout for chip integration, written to build/handoff
+# and read back at the end. Timing models cover the functional and shift
+# modes at each corner.
+HANDOFF_DIR        := $(BUILD)/handoff
+HANDOFF_SETTINGS   := $(HANDOFF_DIR)/flow_settings.sh
+HANDOFF_DATABASE   := $(FLOW_RESULTS)/6_final.odb
+HANDOFF_CORNERS    := SS TT FF
+HANDOFF_MODES      := func shift
+HANDOFF_SDC_MODES  := func shift capture
+HANDOFF_VIEW_SDC   := $(HANDOFF_DIR)/view_sdc
+
+HANDOFF_LIBS_SS    := "$$WC_NLDM_LIB_FILES $$ADDITIONAL_LIBS"
+HANDOFF_LIBS_TT    := "$$TC_NLDM_LIB_FILES $$ADDITIONAL_LIBS"
+HANDOFF_LIBS_FF    := "$$BC_NLDM_LIB_FILES $$ADDITIONAL_LIBS"
+
+HANDOFF_SPEFS      := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/mxu_$(corner).spef)
+HANDOFF_MODELS     := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/mxu_$(mode)_$(corner).lib))
+HANDOFF_SDCS       := $(foreach mode,$(HANDOFF_SDC_MODES),$(HANDOFF_DIR)/mxu_$(mode).sdc)
+HANDOFF_FILES      := $(addprefix $(HANDOFF_DIR)/,mxu.gds mxu.lef mxu.v mxu_pins.csv mxu_scan_chains.txt) \
+                      $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_MODELS)
+
+.PHONY: handoff ir-maps
+
+include tools/handoff.mk
+
+handoff: $(HANDOFF_DIR)/read_back.log
+
+$(HANDOFF_SETTINGS): $(FLOW_CONFIG)
+	$(call handoff_settings,$@)
+
+$(HANDOFF_DIR)/mxu.gds: $(FLOW_RESULTS)/6_final.gds
+	cp $< $@
+
+$(HANDOFF_DIR)/mxu.v: $(FLOW_RESULTS)/6_final.v
+	cp $< $@
+
+$(HANDOFF_DIR)/mxu.lef $(HANDOFF_DIR)/mxu_pins.csv $(HANDOFF_DIR)/mxu_scan_chains.txt &: $(HANDOFF_DATABASE) \
+        $(FLOW_RESULTS)/mxu_scan_chains.txt flow/handoff_abstract.tcl $(HANDOFF_SETTINGS)
+	$(call handoff_layout,flow/handoff_abstract.tcl,$(HANDOFF_DIR)/abstract.log,HANDOFF_DATABASE=$(HANDOFF_DATABASE) \
+	    HANDOFF_LEF=$(HANDOFF_DIR)/mxu.lef HANDOFF_PINS=$(HANDOFF_DIR)/mxu_pins.csv \
+	    HANDOFF_CHAINS_IN=$(FLOW_RESULTS)/mxu_scan_chains.txt HANDOFF_CHAINS=$(HANDOFF_DIR)/mxu_scan_chains.txt)
+	grep -E "^(Pins|Chains)" $(HANDOFF_DIR)/abstract.log
+
+$(HANDOFF_DIR)/mxu_TT.spef: $(FLOW_RESULTS)/6_final.def flow/handoff_extract.tcl $(HANDOFF_SETTINGS)
+	$(call handoff_openroad,flow/handoff_extract.tcl,$(HANDOFF_DIR)/extract.log,HANDOFF_DEF=$< HANDOFF_SPEF=$@)
+
+# The extraction rules of the kit hold one model, so every corner takes the
+# same parasitics.
+$(HANDOFF_DIR)/mxu_SS.spef $(HANDOFF_DIR)/mxu_FF.spef: $(HANDOFF_DIR)/mxu_TT.spef
+	cp $< $@
+
+# The models are written from copies of the constraints without the input
+# drivers, which would otherwise be counted into every arc. The parent gives
+# its own drivers.
+$(HANDOFF_VIEW_SDC)/%.sdc: constraints/%.sdc
+	mkdir -p $(dir $@)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+
+handoff_corner      = $(lastword $(subst _, ,$(1)))
+
+$(HANDOFF_DIR)/mxu_%.lib: $(HANDOFF_DATABASE) $(HANDOFF_SPEFS) $(patsubst constraints/%,$(HANDOFF_VIEW_SDC)/%,$(wildcard constraints/*.sdc)) \
+        flow/handoff_timing.tcl $(HANDOFF_SETTINGS)
+	$(call handoff_layout,flow/handoff_timing.tcl,$(HANDOFF_DIR)/mxu_$*.lib.log,HANDOFF_DATABASE=$(HANDOFF_DATABASE) \
+	    HANDOFF_LIBS=$(HANDOFF_LIBS_$(call handoff_corner,$*)) HANDOFF_SPEF=$(HANDOFF_DIR)/mxu_$(call handoff_corner,$*).spef \
+	    HANDOFF_SDC=$(HANDOFF_VIEW_SDC)/mxu_$(firstword $(subst _, ,$*)).sdc HANDOFF_LIBERTY=$@)
+
+# The constraints are written at the typical corner. The reference pins of the
+# port delays are chosen at the corner of the session, so the slow and fast
+# sign-off sessions can name others.
+$(HANDOFF_DIR)/mxu_%.sdc: constraints/mxu_%.sdc constraints/mxu_test.sdc $(HANDOFF_DATABASE) $(HANDOFF_DIR)/mxu_TT.spef \
+        flow/handoff_timing.tcl $(HANDOFF_SETTINGS)
+	$(call handoff_layout,flow/handoff_timing.tcl,$(HANDOFF_DIR)/mxu_$*.sdc.log,HANDOFF_DATABASE=$(HANDOFF_DATABASE) \
+	    HANDOFF_LIBS=$(HANDOFF_LIBS_TT) HANDOFF_SPEF=$(HANDOFF_DIR)/mxu_TT.spef HANDOFF_SDC=$< HANDOFF_SDC_OUT=$@)
+
+$(HANDOFF_DIR)/read_back.log: $(HANDOFF_FILES) flow/handoff_read_lef.tcl flow/handoff_read_views.tcl
+	for file in $(HANDOFF_FILES); do test -s $$file || { echo "$$file is empty"; exit 1; }; done
+	$(call handoff_openroad,flow/handoff_read_lef.tcl,$(HANDOFF_DIR)/read_lef.log,\
+	    HANDOFF_LEF=$(HANDOFF_DIR)/mxu.lef HANDOFF_PINS=$(HANDOFF_DIR)/mxu_pins.csv)
+	$(call handoff_sta,flow/handoff_read_views.tcl,$(HANDOFF_DIR)/read_views.log,HANDOFF_LIBS=$(HANDOFF_LIBS_TT) \
+	    HANDOFF_NETLIST=$(HANDOFF_DIR)/mxu.v HANDOFF_SPEF=$(HANDOFF_DIR)/mxu_TT.spef \
+	    HANDOFF_SDC=$(HANDOFF_DIR)/mxu_func.sdc HANDOFF_MODELS="$(HANDOFF_MODELS)")
+	grep -h -E "^(LEF|Liberty|worst slack|Found)" \
+	    $(HANDOFF_DIR)/read_lef.log $(HANDOFF_DIR)/read_views.log > $@
+	ls -l $(HANDOFF_FILES) >> $@
+	cat $@
+
+# Drop maps of both workloads. Each comes from the sign-off drop files where a
+# sign-off run has written them, else from an estimate of the routed layout,
+# and is then titled as one.
+IR_DIR_func        ?= $(BUILD)/signoff/mxu/ir
+IR_DIR_shift       ?= $(BUILD)/signoff/mxu-shift/ir
+IR_SDC_func        := constraints/mxu_func.sdc
+IR_SDC_shift       := constraints/mxu_shift.sdc
+IR_CONFIG_func     := signoff/mxu.toml
+IR_CONFIG_shift    := signoff/mxu-shift.toml
+IR_TITLE_func      := functional six-pass
+IR_TITLE_shift     := scan shift
+IR_MAP_DIR         := $(HANDOFF_DIR)/ir
+IR_SUPPLY          := 0.70
+
+# Toggles per period of the mode's fastest clock in the estimate. The
+# six-pass datapath takes new operands every core_clk cycle, and while
+# shifting every scan flop takes a new random bit each test_clk cycle.
+IR_ACTIVITY_func   := 0.2
+IR_ACTIVITY_shift  := 0.5
+
+ir_source           = $(if $(wildcard $(IR_DIR_$(1))/VDD.voltage.csv),$(IR_DIR_$(1)),$(IR_MAP_DIR)/estimate_$(1))
+ir_estimated        = $(filter $(IR_MAP_DIR)/%,$(call ir_source,$(1)))
+
+# One map and its figure: $(1) workload, $(2) net.
+ir_map              = python3 -B scripts/ir_map.py --voltages $(call ir_source,$(1))/$(2).voltage.csv --net $(2) \
+                        --nominal $(if $(filter VSS,$(2)),0,$(IR_SUPPLY)) --supply $(IR_SUPPLY) \
+                        --limits signoff/mxu.limits.toml --netlist $(FLOW_RESULTS)/6_final.v --def $(FLOW_RESULTS)/6_final.def \
+                        --workload "$(IR_TITLE_$(1))" $(if $(call ir_estimated,$(1)),--estimate) \
+                        --output $(IR_MAP_DIR)/mxu_$(1)_$(2).png > $(IR_MAP_DIR)/mxu_$(1)_$(2).txt \
+                        && cat $(IR_MAP_DIR)/mxu_$(1)_$(2).txt
+
+ir-maps: ir-map-func ir-map-shift
+
+ir-map-%: $(HANDOFF_DATABASE) $(HANDOFF_DIR)/mxu_TT.spef $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.def \
+        flow/handoff_ir.tcl scripts/ir_map.py $(HANDOFF_SETTINGS)
+	mkdir -p $(IR_MAP_DIR)
+	$(if $(call ir_estimated,$*),$(call handoff_layout,flow/handoff_ir.tcl,$(IR_MAP_DIR)/estimate_$*.log,\
+	    MXU_FLOW=$(CURDIR)/flow HANDOFF_LIBS=$(HANDOFF_LIBS_TT) HANDOFF_DATABASE=$(HANDOFF_DATABASE) \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/mxu_TT.spef IR_SDC=$(IR_SDC_$*) IR_CONFIG=$(IR_CONFIG_$*) \
+	    IR_ACTIVITY=$(IR_ACTIVITY_$*) IR_SUPPLY=$(IR_SUPPLY) IR_OUTPUT=$(call ir_source,$*)))
+	$(call ir_map,$*,VDD)
+	$(call ir_map,$*,VSS)
+
+case-constraint_unmatched: $(FLOW_RESULTS)/3_place.odb
+	mkdir -p $(CASE_DIR)
+	$(call expect_failure,$(call placed_check_command,$(GLOBAL_PLACED),tests/cases/bad_constraint_unmatched.sdc),$(CASE_DIR)/constraint_unmatched.log,^FAIL +constraints matching)

@@ -51,6 +51,7 @@ export PRE_FLOORPLAN_TCL   = $(MXU_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(MXU_ROOT)/flow/scan_insert.tcl
 export IO_CONSTRAINTS      = $(MXU_ROOT)/flow/pins.tcl
 export PDN_TCL             = $(MXU_ROOT)/flow/pdn.tcl
+export POST_TAPCELL_TCL    = $(MXU_ROOT)/flow/clock_root.tcl
 
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
@@ -60,8 +61,33 @@ export MACRO_ROWS_HALO_Y   = 2
 # -----------------------------------------------------------------------------
 
 export POST_GLOBAL_PLACE_TCL = $(MXU_ROOT)/flow/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(MXU_ROOT)/flow/detail_place.tcl
 
 export PLACE_DENSITY       = 0.62
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# The constraints are sourced again behind the tree, when the flow has
+# dropped SDC_FILE, so they are passed under a name of their own.
+export MXU_SDC             = $(SDC_FILE)
+
+export PRE_CTS_TCL         = $(MXU_ROOT)/flow/cts.tcl
+export POST_CTS_TCL        = $(MXU_ROOT)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+export CTS_ARGS            = -buf_list BUFx12f_ASAP7_75t_L \
+                             -root_buf BUFx24_ASAP7_75t_L \
+                             -max_skew 30 \
+                             -max_sink_slew 50 \
+                             -sink_clustering_enable \
+                             -repair_clock_nets
+
+# Macro inputs need about 50 ps of hold at every corner, and the routed
+# parasitics move hold by a few picoseconds, hence the margin.
+export HOLD_SLACK_MARGIN   = 15
+export SETUP_SLACK_MARGIN  = 10
 
 # -----------------------------------------------------------------------------
 # Routing
@@ -69,3 +95,11 @@ export PLACE_DENSITY       = 0.62
 
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
+
+export PRE_GLOBAL_ROUTE_TCL = $(MXU_ROOT)/flow/global_route.tcl
+
+# -----------------------------------------------------------------------------
+# Final report
+# -----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(MXU_ROOT)/flow/final.tcl

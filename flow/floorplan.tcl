@@ -180,9 +180,13 @@ proc place_pair {pair x top} {
   return [expr {$right_x + [macro_width $right]}]
 }
 
+# The macro widths are no multiple of the site, so pairs snapped side by side
+# would stand 10 nm apart, which breaks the spacing of their obstructions on
+# M1 to M4. Each pair starts at least 0.1 um after the last.
+set pair_gap 0.1
 set x [expr {$core_left + $ring_column + $halo}]
 foreach pair $operand_pairs {
-  set x [place_pair $pair $x $core_top]
+  set x [expr {[place_pair $pair $x $core_top] + $pair_gap}]
 }
 
 # The east pairs are snapped down, so the east ring column keeps its width.
@@ -197,9 +201,9 @@ place_pair [lindex $accumulator_pairs 1] $x $core_top
 
 proc block_area {x0 y0 x1 y1} {
   global block dbu
-  odb::dbBlockage_create $block \
+  return [odb::dbBlockage_create $block \
     [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
 }
 
 set macro_boxes {}
@@ -228,6 +232,21 @@ for {set index 0} {$index < [llength $macro_boxes] - 1} {incr index} {
   }
 }
 
+# Logic packed at the south mouth of a pin channel leaves the macro pins no
+# way out but over the macros on M6, which the ring needs. A soft blockage
+# keeps the mouth of each pin channel clear of all but repair buffers.
+set mouth_depth 6.0
+for {set index 0} {$index < [llength $macro_boxes] - 1} {incr index} {
+  lassign [lindex $macro_boxes $index] left_x0 left_y0 left_x1 left_y1
+  lassign [lindex $macro_boxes [expr {$index + 1}]] right_x0 right_y0 right_x1 right_y1
+  if {abs($right_x0 - $left_x1 - $pin_channel) > 0.6} {
+    continue
+  }
+  set top [expr {min($left_y0, $right_y0) - $halo}]
+  set mouth [block_area [expr {$left_x1 - $halo}] [expr {$top - $mouth_depth}] [expr {$right_x0 + $halo}] $top]
+  $mouth setSoft
+}
+
 # -----------------------------------------------------------------------------
 # Ring columns
 # -----------------------------------------------------------------------------
@@ -235,6 +254,11 @@ for {set index 0} {$index < [llength $macro_boxes] - 1} {incr index} {
 # Ring stage 1 stays in the west column next to its input pins and stage 2 in
 # the east column next to its output pins, so the span between them has the
 # whole cycle. Other cells may share the columns.
+#
+# The scan flops give only QN, so each stage is followed by an inverter. That
+# inverter joins its flop's column. Left free, the inverter of a bit that
+# crosses the macros is placed under the macro band, and the bit runs down
+# to it and back up, which crowded the corner of the west column.
 foreach {stage side} {u_ring_in west u_ring_out east} {
   if {$side eq "west"} {
     set x0 $core_left
@@ -248,12 +272,25 @@ foreach {stage side} {u_ring_in west u_ring_out east} {
   set group [odb::dbGroup_create $region "ring_$side"]
   set members 0
   foreach inst [$block getInsts] {
-    if {[string match "${stage}.*" [$inst getName]]} {
-      $group addInst $inst
-      incr members
+    if {![string match "${stage}.*" [$inst getName]]} {
+      continue
+    }
+    $group addInst $inst
+    incr members
+    set output [$inst findITerm QN]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      set load_inst [$load getInst]
+      if {[$load isInputSignal] && [string match INV* [[$load_inst getMaster] getName]]
+          && [$load_inst getGroup] eq "NULL"} {
+        $group addInst $load_inst
+        incr members
+      }
     }
   }
-  puts "Ring column $side: $members cells of $stage"
+  puts "Ring column $side: $members cells of $stage and its inverters"
 }
 
 # -----------------------------------------------------------------------------

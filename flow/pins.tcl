@@ -55,9 +55,19 @@ proc edge_span {width from to} {
 set_io_pin_constraint -region [edge_span $die_width 0.10 0.40] \
   -pin_names [get_ports {s_axis_*}]
 
-# Control, clocks, resets and test pins beside the clock root.
+# Clock ports at the middle of the south edge, under the clock root, on M5
+# tracks one micron apart.
+set clock_ports {test_clk core_clk ctrl_clk}
+set clock_x [expr {$die_width / 2 - 1.0}]
+foreach port $clock_ports {
+  set x [expr {0.012 + round(($clock_x - 0.012) / 0.048) * 0.048}]
+  place_pin -pin_name $port -layer M5 -location [list $x 0] -force_to_die_boundary
+  set clock_x [expr {$clock_x + 1.0}]
+}
+
+# Control, resets and test pins beside the clock root.
 set_io_pin_constraint -region [edge_span $die_width 0.42 0.58] \
-  -pin_names [get_ports {s_axil_* irq core_clk ctrl_clk test_clk core_rst_n ctrl_rst_n test_mode scan_en scan_in* scan_out*}]
+  -pin_names [get_ports {s_axil_* irq core_rst_n ctrl_rst_n test_mode scan_en scan_in* scan_out*}]
 
 # Drain stream under the array and the drain unit.
 set_io_pin_constraint -region [edge_span $die_width 0.60 0.90] \

@@ -21,6 +21,7 @@ set tree_fanout   24
 set latch_master  [$db findMaster DLLx1_ASAP7_75t_R]
 set and_master    [$db findMaster AND2x2_ASAP7_75t_R]
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+set root_buffer_master [$db findMaster BUFx12f_ASAP7_75t_R]
 
 # -----------------------------------------------------------------------------
 # Group clocks and scan enables
@@ -217,7 +218,10 @@ puts "Scan flops: $flop_count in $chain_count chains, lockup latches: $latches"
 
 # Each group's SE pins are split into tiles, with a buffer at the middle of
 # each tile. Where a group has more tiles than one buffer should drive, the
-# tile buffers get a second level on tiles three times as large.
+# tile buffers get a second level on tiles three times as large. A dense
+# tile holds over a hundred flops, which one buffer drives with a slew far
+# over the library limit, so a tile is cut into runs of at most the tree
+# fanout along its rows.
 set tile [expr {round($tree_tile * $dbu)}]
 for {set group 0} {$group < 4} {incr group} {
   set root_net [dict get $enable_of_group $group]
@@ -236,8 +240,21 @@ for {set group 0} {$group < 4} {incr group} {
     set drivers {}
     set next_tiles [dict create]
     set index 0
+    set runs {}
     foreach key [lsort [dict keys $tiles]] {
-      set loads [dict get $tiles $key]
+      set ranked {}
+      foreach load [dict get $tiles $key] {
+        lassign [center [$load getInst]] x y
+        lappend ranked [list [expr {$y / $band}] $x $load]
+      }
+      set ranked [lsort -integer -index 0 [lsort -integer -index 1 $ranked]]
+      for {set first 0} {$first < [llength $ranked]} {incr first $tree_fanout} {
+        set run [lrange $ranked $first [expr {$first + $tree_fanout - 1}]]
+        lappend runs [list $key [lmap entry $run {lindex $entry 2}]]
+      }
+    }
+    foreach run $runs {
+      lassign $run key loads
       set sum_x 0
       set sum_y 0
       foreach load $loads {
@@ -260,8 +277,15 @@ for {set group 0} {$group < 4} {incr group} {
     }
     incr level
     if {[llength $drivers] <= $tree_fanout} {
+      # The scan enable comes from a small gate at the clock root, so a
+      # strong buffer beside it drives the top of the tree.
+      set source [[$root_net getFirstDriverTerm] getInst]
+      set root_buffer [new_cell $root_buffer_master "scan_enable_${group}_root" [center $source]]
+      set top_net [new_net "scan_enable_${group}_top"]
+      [$root_buffer findITerm A] connect $root_net
+      [$root_buffer findITerm Y] connect $top_net
       foreach input $drivers {
-        $input connect $root_net
+        $input connect $top_net
       }
       break
     }

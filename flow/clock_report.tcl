@@ -1,0 +1,109 @@
+# =============================================================================
+# clock_report.tcl
+# Insertion delay and skew of each mxu clock tree
+# =============================================================================
+
+# One corner a session, so that no latency mixes corners. Register clock
+# pins are sorted into the four group trees and the control tree by walking
+# back through the tree to the root mux that drives them. Arrivals are the
+# middle of early and late, as the port budgets count them.
+
+set platform $::env(PLATFORM_DIR)
+set corner   $::env(CLOCK_CORNER)
+set corner_tag [dict get {SS SS TT TT FF FF} $corner]
+
+foreach threshold {L R SL} {
+  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${threshold}VT_${corner_tag}_nldm_2*.lib*] {
+    read_liberty $lib
+  }
+}
+foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_64x64} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+read_db $::env(CLOCK_DATABASE)
+
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+if {[info exists ::env(CLOCK_SPEF)]} {
+  read_spef $::env(CLOCK_SPEF)
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Tree of each register
+# -----------------------------------------------------------------------------
+
+set tree_of_mux [dict create \
+  u_clocks.u_func_mux_0.u_clock_and_or group_0 \
+  u_clocks.u_func_mux_1.u_clock_and_or group_1 \
+  u_clocks.u_func_mux_2.u_clock_and_or group_2 \
+  u_clocks.u_func_mux_3.u_clock_and_or group_3 \
+  u_clocks.u_ctrl_mux.u_clock_and_or   control]
+
+proc tree_of {inst tree_of_mux} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {CLK A clk wclk rclk}} {
+        set net [$iterm getNet]
+        break
+      }
+    }
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    if {[dict exists $tree_of_mux [$driver getName]]} {
+      return [dict get $tree_of_mux [$driver getName]]
+    }
+    set inst $driver
+  }
+  return ""
+}
+
+# -----------------------------------------------------------------------------
+# Arrivals
+# -----------------------------------------------------------------------------
+
+set arrivals [dict create]
+foreach clock {core_clk ctrl_clk} {
+  set head "($clock ^) r "
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    set tree [tree_of $inst $tree_of_mux]
+    if {$tree eq ""} {
+      continue
+    }
+    set kind [expr {[[$inst getMaster] isBlock] ? "macros" : "registers"}]
+    with_output_to_variable text {report_arrival -digits 3 $pin}
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+      dict lappend arrivals "$tree $kind" [expr {($early + $late) / 2}]
+    }
+  }
+}
+
+puts [format "Clock trees at %s" $corner]
+puts [format "%-10s %-10s %6s %9s %9s %9s %8s" tree sinks count "min ps" "mean ps" "max ps" "skew ps"]
+foreach key [lsort [dict keys $arrivals]] {
+  set times [dict get $arrivals $key]
+  set low  [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  puts [format "%-10s %-10s %6d %9.1f %9.1f %9.1f %8.1f" {*}$key [llength $times] $low $mean $high [expr {$high - $low}]]
+}
+report_clock_skew -digits 1
