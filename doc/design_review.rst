@@ -11,8 +11,12 @@ Each has been fixed in the architecture, and the fix stands in the Ajman-MXU
 specification and the Ajman-MXU interface. The changes made in the first round
 were reviewed again in a second round. No finding is open.
 
-The runs named under "Covered by" are the testbench runs, the reference model
-tests in ``model/test_mxu_model.py``, and the sign-off and floorplan checks.
+The entries under "Covered by" name testbench runs (workload, three_pass,
+special, alternate, backpressure, equal_operands, reset_core, reset_ctrl,
+registers, ring, shift and configuration), reference model tests in
+``model/test_mxu_model.py`` by their names, the project's own checks by their
+make targets (``check-floorplan``, ``measure-delay-line``, ``scan-shift-sim``,
+``reset-x-check`` and ``ir-floorplan``), and checks of the sign-off command.
 
 2 First round
 =============
@@ -81,7 +85,8 @@ The findings of the first round are listed below.
      - high
      - Only scan paths are timed in shift. D checks are cut while SE selects
        SI, clock-gate enables are forced inactive, and macro clocks stop.
-     - sign-off setup and hold in ``shift`` at SS and FF, shift
+     - sign-off setup and hold in ``shift`` at SS and FF, shift,
+       ``scan-shift-sim`` at SS, TT and FF with the measured tap delays
    * - R7
      - Chain heads and tails sit on taps up to 870 ps apart at SS, against a
        port register skew limit of 200 ps. A ``scan_in`` into a head on a
@@ -92,7 +97,9 @@ The findings of the first round are listed below.
        starts outside g0. ``scan_en`` is retimed per group on the falling
        edge of its tap and timed in ``capture``. The scan port registers are
        listed as clocked apart, with the stagger as the reason.
-     - shift, sign-off timing in ``shift`` and ``capture``
+     - shift, ``scan-shift-sim`` (with a bad input that bypasses a head
+       latch), ``check-floorplan`` (lockup latches), sign-off timing in
+       ``shift`` and ``capture``
    * - R8
      - About 50 mW over 18,500 um2 is 2.7 W/mm2. Scaled from an ASAP7 grid at
        1.6 W/mm2, one feed point per bump gives about 4.6% against the
@@ -101,7 +108,7 @@ The findings of the first round are listed below.
      - Each bump feeds the M9 straps under its pad, the accumulator pairs
        are 30 um apart, and the straps are sized from an IR run on the first
        floorplan, which must show at most 2.0%.
-     - IR run at floorplan, sign-off IR in both workloads with activity from
+     - ``ir-floorplan``, sign-off IR in both workloads with activity from
        workload and shift
    * - R9
      - The operand macros take about 93 um of the 101 um west half, which
@@ -109,7 +116,7 @@ The findings of the first round are listed below.
        macro get no tap cells and fail the tap distance rule.
      - medium
      - Both ring columns are at least 14 um wide.
-     - ``signoff run --early`` on the placed design, CI floorplan check
+     - early sign-off on the placed design, ``check-floorplan`` (taps)
    * - R10
      - A six-pass run of one K = 16 tile takes 403 load, 6,144 compute and
        256 drain cycles and averages about 0.93 of the peak power. A drop of
@@ -142,7 +149,10 @@ below.
      - high
      - The retimed scan enable is ANDed with ``test_mode`` after the
        retiming flop, so every group's scan enable is 0 in functional mode.
-     - four-state reset check, shift
+     - ``reset-x-check`` (a four-state run from an unknown start with
+       ``test_clk``, ``test_mode`` and ``scan_en`` held low), every
+       testbench run but shift (``test_clk`` held low throughout), shift
+       (a job after test mode with ``test_clk`` stopped low)
    * - S2
      - After a core reset in mid-packet, or after a short packet, the beat
        count stays out of step with the source for good, because chunks are
@@ -169,7 +179,9 @@ below.
      - Logic clock gates take the group's retimed scan enable as test
        enable, so capture uses the functional enable. Macro clock gates keep
        a test enable of 0 and stay closed in shift.
-     - shift
+     - shift, whose capture edges check that the ring data registers hold
+       while ``ring_out_valid`` is low, so their clock gates follow the
+       functional enable in capture
    * - S5
      - A = 2^-149 times B = 2^127 x (1 + 255 x 2^-23) in six-pass mode. The
        split with the smallest subnormal as h and an opposite-signed

@@ -215,7 +215,10 @@ never below 2^-133.
 A value below 2^-133 would have a zero h, and Inf times such a value would then
 give NaN instead of Inf. Its h is therefore a marker code, 0x7F81 for a
 positive value and 0xFF81 for a negative one. These are BF16 NaN codes that the
-split never produces otherwise.
+split never produces otherwise. The split stays a plain truncation for these
+values, and h is never rounded up to the smallest subnormal. That rule would
+leave an opposite-signed remainder in m and l and give a product several
+times too large in six-pass mode (the Ajman-MXU design review, case S5).
 
 5.2 Element operation
 ---------------------
@@ -316,10 +319,10 @@ ctrl_rst_n   ctrl_clk logic                 Registers to defaults, AXI4-Lite not
                                             job completes
 ============ ============================== ========================================================
 
-The ring stages have no reset. A ring reset released while beats are in flight
-would drop them, and the ring's latency is fixed at two cycles for the whole
-tile ring. Two cycles with ``ring_in_valid`` low clear the valid bits after
-power-up.
+The block has no ring reset port, and the ring stages have no reset. A ring
+reset released while beats are in flight would drop them, and the ring's
+latency is fixed at two cycles for the whole tile ring. Two cycles with
+``ring_in_valid`` low clear the valid bits after power-up.
 
 6.3 Modes
 ---------
@@ -406,10 +409,11 @@ lists them as registers clocked apart, with the stagger as the reason.
 8.1 Outline
 -----------
 
-The outline is a rectangle of about 2.2 to 1, long side east-west, at 52%
-starting utilization of standard cells and macros over the core. The first
-estimate is derived below. The floorplan script recomputes the outline from
-the synthesized area, and the outline is frozen at RTL freeze.
+The outline is a rectangle of about 2.2 to 1, long side east-west. The plan
+aims at 52% starting utilization of standard cells and macros over the core,
+and the first estimate is derived below. The floorplan script computes the
+outline from the synthesized area, widens it where the north macro band needs
+more room, and keeps the aspect ratio. The outline is frozen at RTL freeze.
 
 ================================== ============= ============================================
 Quantity                           Estimate      Derivation
@@ -421,6 +425,15 @@ Accumulator macros                 936 um2       4 x 8.36 x 28.0 um
 Core area                          18,500 um2    (5,500 + 4,096) / 0.52
 Core outline                       202 x 92 um   height sqrt(18,500 / 2.2), width 2.2 x height
 ================================== ============= ============================================
+
+The synthesized design is about half the planned size, with 24,354 cells and
+3,511 um2 of standard cells (run 1). At 52%, and at the 201 um width that the
+north macro band needs in any case (section 8.2), its core would be 201 by
+73 um, or 2.76 to 1. The logic band under the macros would then be only
+about 31 um tall, with all 513 ring wires across it. The outline therefore keeps 2.2 to 1
+at the band's width, a core of 201.3 by 91.5 um and a die of 203.4 by 93.7 um
+(run 2 onward), and the starting utilization is 41% (41.3%) rather than the
+52% aim.
 
 8.2 Regions
 -----------
@@ -450,7 +463,9 @@ that are too narrow for tapped rows are blocked. Rows shorter than 14 um beside
 a macro get no tap cells, which sets the width of the ring columns. The north
 band then uses about 14 + 93 + 23 + 30 + 23 + 14 = 197 um of the 202 um width
 before halos, where 93 um is the three operand pairs (16.72 + 6 + 8.36 um
-each) and 23 um is one accumulator pair (8.36 + 6 + 8.36 um).
+each) and 23 um is one accumulator pair (8.36 + 6 + 8.36 um). With a 2 um halo
+beside each ring column and room to snap the macros to the site grid, the
+band needs 201 um, which sets the core width.
 
 The ring pins are spread over the full height of the west and east edges on M4
 and M6. Every other pin is on the south edge.
@@ -578,20 +593,31 @@ Only ``COLS = 2`` meets the throughput of 8 products per cycle.
 11 Figures from runs
 ====================
 
-The figures below come from the implementation runs and are recorded in
-``runs/``. Until a run has produced a figure it is marked as not yet known.
+The figures below come from the implementation runs, which are recorded in
+``runs/``, from the testbench and from the floorplan IR runs. Each names the
+run that made it, and a layout named by a time is one of the layouts after
+run 3. A figure that no run has produced yet is marked as not yet measured.
 
-================================== =============================== ===========================================
-Figure                             Plan                            Measured
-================================== =============================== ===========================================
-Standard cell instances            48,000                          to be set at the first synthesis
-Standard cell area                 5,500 um2                       to be set at the first synthesis
-Core outline                       202 x 92 um                     to be set at the first synthesis
-Scan flops per group               22 to 28% each                  to be set at the first synthesis
-Peak functional power              about 50 mW                     to be set at the first power run
-Static IR drop at floorplan        at most 2.0%                    to be set at the first floorplan IR run
-Three-pass chunk cycles            3,072                           to be set at the first testbench run
-================================== =============================== ===========================================
+================================== =================== =============================================
+Figure                             Plan                Measured
+================================== =================== =============================================
+Standard cell instances            48,000              24,354 synthesized and 27,913 placed (run 1)
+Standard cell area                 5,500 um2           3,511 um2 synthesized (run 1), 4,922 um2
+                                                       routed with the hold buffers (run 3)
+Core outline                       202 x 92 um         201.3 x 91.5 um, die 203.4 x 93.7 um
+                                                       (run 2 onward)
+Starting utilization               52%                 41.3% (run 2 onward)
+Scan flops per group               22 to 28% each      24.9, 24.3, 24.3 and 26.4% (run 1)
+Peak functional power              about 50 mW         54.7 mW on the six-pass workload (run 3,
+                                                       sign-off power check)
+Static IR drop at floorplan        at most 2.0%        0.85% VSS and 0.67% VDD with the macro powers
+                                                       of section 8.4, 1.68% with the sign-off's
+                                                       macro powers (grid of 18:23)
+Static IR drop at sign-off         at most 2.4%        not yet measured on the grid of 18:23 (the
+                                                       layout of 18:11, on the older grid, read
+                                                       2.443% on VSS)
+Three-pass chunk cycles            3,072               3,072 (testbench run three_pass)
+================================== =================== =============================================
 
 The macro timing and power behind these figures are estimates, because the
 macros have typical-only Liberty views.

@@ -236,6 +236,29 @@ module mxu_tb;
       fail("unknown value on a ready, valid or irq output");
   end
 
+  // Reset release latency
+  // The synchronized reset falls on the second or third edge after the port,
+  // and no port is ready in the first cycle after that.
+  always @(posedge core_rst_n) begin
+    @(posedge core_clk);
+    for (int edge_index = 1; edge_index <= 2; edge_index++) begin
+      @(negedge core_clk);
+      if (!test_mode && {s_axis_tready, m_axis_tvalid} !== 2'b00)
+        fail($sformatf("s_axis_tready %b m_axis_tvalid %b after %0d core_clk edges of core reset release",
+                       s_axis_tready, m_axis_tvalid, edge_index));
+    end
+  end
+
+  always @(posedge ctrl_rst_n) begin
+    @(posedge ctrl_clk);
+    for (int edge_index = 1; edge_index <= 2; edge_index++) begin
+      @(negedge ctrl_clk);
+      if (!test_mode && {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid, irq} !== 6'd0)
+        fail($sformatf("AXI4-Lite ready or valid, or irq, high after %0d ctrl_clk edges of ctrl reset release",
+                       edge_index));
+    end
+  end
+
   // A ready only answers a valid of the cycle before
   always @(posedge ctrl_clk) begin
     if (outputs_judged && s_axil_awready === 1'b1 && !(s_axil_awvalid && s_axil_wvalid))
@@ -257,6 +280,7 @@ module mxu_tb;
   bit           ring_output_known  = 1'b0;
   logic [511:0] ring_output_held   = 512'd0;
   longint       ring_beats_checked = 0;
+  bit           ring_capture_drive = 1'b0;
 
   initial begin
     ring_history_valid[0] = 1'b0;
@@ -294,7 +318,7 @@ module mxu_tb;
       ring_random   = random_step(ring_random);
       ring_in_valid = percent_of(ring_random) < ring_valid_percent;
       ring_in_data  = data;
-    end else begin
+    end else if (!ring_capture_drive) begin
       ring_in_valid = 1'b0;
     end
     ring_history_valid[0] = ring_in_valid;
@@ -346,6 +370,18 @@ module mxu_tb;
       source_sent++;
       source_offered = 1'b0;
     end
+  end
+
+  // No load beat invited once every beat of the started jobs is taken
+  bit source_idle_judged = 1'b1;
+  int source_idle_cycles = 0;
+
+  always @(negedge core_clk) begin
+    source_idle_cycles = (source_sent == source_limit) ? source_idle_cycles + 1 : 0;
+    if (source_idle_judged && outputs_judged && !test_mode && core_reset_cycles == 0 &&
+        source_idle_cycles > 2 && s_axis_tready !== 1'b0)
+      fail($sformatf("s_axis_tready high %0d cycles after the last beat of the started jobs",
+                     source_idle_cycles));
   end
 
   task automatic push_beat(input logic [63:0] data, input bit last);
@@ -790,6 +826,52 @@ module mxu_tb;
     end
   endfunction
 
+  // C = 2^e + 2^-150 (1 + 2^-j), with e from -131 to -146 by row and j from
+  // 4 to 7 by column pair. Only the bit 2^(-150-j), lost in the subnormal
+  // right shift, lifts the sum above the tie. Columns 8 to 15 take one
+  // product near 2^-150 onto +0, with ties and sticky bits by row.
+  function automatic void fill_sticky();
+    logic [31:0] onto_zero [0:7];
+    onto_zero = '{32'h1A08_0000, 32'h1A04_0000, 32'h1A02_0000, 32'h1A01_0000,
+                  32'h1A00_0000, 32'h1A20_0000, 32'h1B20_0000, 32'h9A00_0000};
+    for (int k = 0; k < CHUNK_DEPTH; k++) begin
+      for (int row = 0; row < ROWS; row++)
+        case (k)
+          0:       operand_a[row][k] = {1'b0, 8'(62 - row / 2), 23'd0};
+          1:       operand_a[row][k] = 32'h1A00_0000;
+          2:       operand_a[row][k] = onto_zero[row / 4];
+          default: operand_a[row][k] = 32'h0000_0000;
+        endcase
+      for (int column = 0; column < COLUMNS; column++)
+        case (k)
+          0:       operand_b[k][column] = (column < 8) ? 32'h1E80_0000 : 32'h0000_0000;
+          1:       operand_b[k][column] = (column < 8) ? {1'b0, 8'd52, 23'd1 << (19 - (column / 2) % 4)} : 32'h0000_0000;
+          2:       operand_b[k][column] = (column < 8) ? 32'h0000_0000 : 32'h1A00_0000;
+          default: operand_b[k][column] = 32'h0000_0000;
+        endcase
+    end
+  endfunction
+
+  // 1 + 2^-d - 1 with d from 8 to 22, which leaves one bit far under the
+  // leading one of the operands
+  function automatic void fill_deep_cancel();
+    for (int k = 0; k < CHUNK_DEPTH; k++) begin
+      for (int row = 0; row < ROWS; row++)
+        case (k)
+          0:       operand_a[row][k] = 32'h3F80_0000;
+          1:       operand_a[row][k] = {1'b0, 8'(123 - row / 4), 23'd0};
+          2:       operand_a[row][k] = 32'hBF80_0000;
+          default: operand_a[row][k] = 32'h0000_0000;
+        endcase
+      for (int column = 0; column < COLUMNS; column++)
+        case (k)
+          0, 2:    operand_b[k][column] = 32'h3F80_0000;
+          1:       operand_b[k][column] = {1'b0, 8'(123 - column / 2), 23'd0};
+          default: operand_b[k][column] = 32'h0000_0000;
+        endcase
+    end
+  endfunction
+
   function automatic void fill_special();
     for (int k = 0; k < CHUNK_DEPTH; k++) begin
       for (int row = 0; row < ROWS; row++)
@@ -895,6 +977,8 @@ module mxu_tb;
   localparam int FILL_SPARSE     = 5;
   localparam int FILL_TIES       = 6;
   localparam int FILL_TIES_LOW   = 7;
+  localparam int FILL_STICKY     = 8;
+  localparam int FILL_DEEP       = 9;
 
   // Off for jobs that are aborted before any tile ends
   bit build_results = 1'b1;
@@ -988,6 +1072,8 @@ module mxu_tb;
         FILL_SPARSE:     fill_sparse(depth);
         FILL_TIES:       fill_ties(1'b0);
         FILL_TIES_LOW:   fill_ties(1'b1);
+        FILL_STICKY:     fill_sticky();
+        FILL_DEEP:       fill_deep_cancel();
         default:         ;
       endcase
       for (int chunk = 0; chunk < chunks; chunk++)
@@ -1141,6 +1227,12 @@ module mxu_tb;
     check_element(32'h0000_0000, 16'h0080, 16'h3BC0, 2, 1'b0, 32'h0000_0001, "1.5 x 2^-150 up");
     check_element(32'h0000_0000, 16'h0080, 16'h3B80, 2, 1'b0, 32'h0000_0000, "2^-150 tie to +0");
     check_element(32'h0000_0000, 16'h0080, 16'h3C40, 2, 1'b0, 32'h0000_0002, "1.5 x 2^-149 tie up");
+    check_element(32'h0004_0000, 16'h1A00, 16'h1A08, 0, 1'b1, 32'h0004_0001, "2^-131 + 2^-150 + 2^-154 up");
+    check_element(32'h0004_0000, 16'h1A00, 16'h1A00, 0, 1'b1, 32'h0004_0000, "2^-131 + 2^-150 tie to even");
+    check_element(32'h0000_0020, 16'h1A00, 16'h1A02, 0, 1'b1, 32'h0000_0021, "2^-144 + 2^-150 + 2^-156 up");
+    check_element(32'h0000_0000, 16'h1B20, 16'h1A00, 0, 1'b1, 32'h0000_0002, "5 x 2^-150 tie to even");
+    check_element(32'h0000_0000, 16'h9A00, 16'h1A00, 0, 1'b1, 32'h8000_0000, "-2^-150 tie to -0");
+    check_element(32'h3F80_0002, 16'hBF80, 16'h3F80, 0, 1'b1, 32'h3480_0000, "1 + 2^-22 - 1");
     check_element(32'h3F80_0000, 16'hA180, 16'h3F80, 0, 1'b1, 32'h3F80_0000, "1 - 2^-60");
     check_element(32'h3F80_0000, 16'hB300, 16'h3F80, 0, 1'b1, 32'h3F80_0000, "1 - 2^-25 tie");
     check_element(32'h3F80_0000, 16'hB380, 16'h3F80, 0, 1'b1, 32'h3F7F_FFFF, "1 - 2^-24");
@@ -1295,6 +1387,8 @@ module mxu_tb;
     run_job(1'b1, 1, 1, FILL_SPARSE);
     run_job(1'b0, 1, 1, FILL_TIES);
     run_job(1'b0, 1, 1, FILL_TIES_LOW);
+    run_job(1'b0, 1, 1, FILL_STICKY);
+    run_job(1'b0, 1, 1, FILL_DEEP);
 
     // 2^-127 x 2^100 = 2^-27, summed 16 times
     constant_a = 32'h0040_0000;
@@ -1336,6 +1430,8 @@ module mxu_tb;
   endtask
 
   task automatic run_backpressure();
+    longint deadline;
+
     ring_valid_percent = 50;
     sink_ready_percent = 40;
 
@@ -1349,6 +1445,26 @@ module mxu_tb;
 
     source_gap_percent = 30;
     run_job(1'b0, 1, 1, FILL_WORKLOAD);
+
+    // Sink stopped with the last reads in flight
+    // The second tile computes meanwhile, and its drain waits for the first.
+    source_gap_percent = 0;
+    sink_ready_percent = 100;
+    queue_job(1'b0, 1, 2, FILL_WORKLOAD);
+    start_job(1'b0, 1, 2);
+    wait (sink_received >= job_expected_start + DRAIN_BEATS - 4);
+    sink_ready_percent = 0;
+    core_cycles(3072 + 1000);
+    if (sink_received >= job_expected_start + DRAIN_BEATS)
+      fail("first packet ended while the sink was stopped");
+    expect_register(REG_STATUS, STATUS_BUSY | STATUS_DRAINING, "STATUS with the first packet held");
+    expect_register(REG_TILES_DONE, 32'd0, "TILES_DONE with the first packet held");
+    sink_ready_percent = 100;
+    deadline = cycle + 100;
+    wait (sink_received > job_expected_start + DRAIN_BEATS || cycle > deadline);
+    if (sink_received <= job_expected_start + DRAIN_BEATS)
+      fail("second packet not started within 100 cycles of the first packet's end");
+    wait_job_done(2, job_cycles(1'b0, 1, 2) + 8000, 32'd0);
   endtask
 
   task automatic check_constant_tile(input logic [31:0] expected, input string what);
@@ -1531,9 +1647,9 @@ module mxu_tb;
     logic [1:0]  response_second;
     bit          draining_seen;
     longint      deadline;
-    logic [7:0]  error_addresses [0:7];
+    logic [7:0]  error_addresses [0:8];
 
-    error_addresses = '{REG_ID, REG_STATUS, REG_TILES_DONE, 8'h20, 8'h40, 8'hFC, 8'h09, 8'h06};
+    error_addresses = '{REG_ID, REG_STATUS, REG_TILES_DONE, 8'h20, 8'h40, 8'hFC, 8'h09, 8'h06, 8'h0E};
 
     ring_valid_percent = 50;
     response_ready_percent = 60;
@@ -1578,7 +1694,7 @@ module mxu_tb;
     expect_register(REG_CONTROL, CONTROL_SIX_PASS, "CONTROL after START without its strobe");
 
     // Read-only and unmapped addresses
-    for (int index = 0; index < 8; index++) begin
+    for (int index = 0; index < 9; index++) begin
       logic [7:0] address;
       address = error_addresses[index];
       axil_write(address, 32'hFFFF_FFFF, 4'hF, response);
@@ -1596,6 +1712,7 @@ module mxu_tb;
     expect_register(REG_EVENTS, 32'd0, "EVENTS after the error responses");
     expect_register(REG_CHUNKS, 32'h0000_00FF, "CHUNKS after a write to 8'h09");
     expect_register(REG_CONTROL, CONTROL_SIX_PASS, "CONTROL after a write to 8'h06");
+    expect_register(REG_TILES, 32'h0000_5634, "TILES after a write to 8'h0E");
 
     // Address ahead of its data, and both channels at once
     axil_write(REG_TILES, 32'h0000_0000, 4'hF, response, 3);
@@ -1700,6 +1817,7 @@ module mxu_tb;
     ring_valid_percent = 50;
 
     // A tile of 2^b + 1 chunks does not end after its first chunk
+    source_idle_judged = 1'b0;
     for (int bit_index = 1; bit_index < 8; bit_index++) begin
       build_results = 1'b0;
       queue_job(1'b0, 2, 1, FILL_WORKLOAD);
@@ -1742,6 +1860,7 @@ module mxu_tb;
       core_reset_pulse(1'b1);
       drop_expected(job_expected_end);
     end
+    source_idle_judged = 1'b1;
 
     run_job(1'b0, 2, 2, FILL_WORKLOAD);
   endtask
@@ -1770,6 +1889,60 @@ module mxu_tb;
     read_register(REG_ID, data);
     if (ring_beats_checked < 500)
       fail($sformatf("only %0d ring beats checked", ring_beats_checked));
+  endtask
+
+  // In capture every group runs on tap 0, and ring_out follows ring_in by two
+  // test_clk edges. The first edge flushes what the shift left in stage 1.
+  task automatic run_capture_ring();
+    bit           history_valid [0:1];
+    logic [511:0] history_data  [0:1];
+    bit           output_known;
+    logic [511:0] output_held;
+    int           beats;
+
+    history_valid = '{1'b0, 1'b0};
+    history_data  = '{512'd0, 512'd0};
+    output_known  = 1'b0;
+    output_held   = 512'd0;
+    beats         = 0;
+    ring_capture_drive = 1'b1;
+
+    @(negedge test_clk);
+    for (int capture_edge = 1; capture_edge <= 16; capture_edge++) begin
+      ring_random   = random_step(ring_random);
+      ring_in_valid = (capture_edge <= 2) || percent_of(ring_random) < 60;
+      for (int word = 0; word < 16; word++) begin
+        ring_random = random_step(ring_random);
+        ring_in_data[32 * word +: 32] = random_output(ring_random);
+      end
+      @(posedge test_clk);
+      history_valid[1] = history_valid[0];
+      history_data[1]  = history_data[0];
+      history_valid[0] = ring_in_valid;
+      history_data[0]  = ring_in_data;
+      @(negedge test_clk);
+      if (capture_edge < 2)
+        continue;
+      if (ring_out_valid !== history_valid[1]) begin
+        fail($sformatf("capture edge %0d: ring_out_valid %b, expected %b", capture_edge, ring_out_valid,
+                       history_valid[1]));
+      end else if (history_valid[1]) begin
+        if (ring_out_data !== history_data[1])
+          fail($sformatf("capture edge %0d: ring_out_data differs from ring_in_data two edges earlier",
+                         capture_edge));
+        output_known = 1'b1;
+        output_held  = history_data[1];
+        beats++;
+      end else if (output_known && ring_out_data !== output_held) begin
+        fail($sformatf("capture edge %0d: ring_out_data not held while ring_out_valid is low", capture_edge));
+      end
+    end
+    if (beats < 4)
+      fail($sformatf("only %0d ring beats checked in capture", beats));
+
+    // Caller stops the clock after the next fall
+    @(posedge test_clk);
+    ring_capture_drive = 1'b0;
   endtask
 
   task automatic run_shift();
@@ -1810,7 +1983,7 @@ module mxu_tb;
 
     // Capture, then back to functional mode with the test clock stopped low
     scan_en = 1'b0;
-    repeat (4) @(posedge test_clk);
+    run_capture_ring();
     test_clock_running = 1'b0;
     @(negedge test_clk);
     #1.0;
@@ -1853,7 +2026,7 @@ module mxu_tb;
       "three_pass":     watchdog_cycles = 60000;
       "special":        watchdog_cycles = 80000;
       "alternate":      watchdog_cycles = 40000;
-      "backpressure":   watchdog_cycles = 30000;
+      "backpressure":   watchdog_cycles = 45000;
       "equal_operands": watchdog_cycles = 40000;
       "reset_core":     watchdog_cycles = 30000;
       "reset_ctrl":     watchdog_cycles = 30000;
