@@ -293,3 +293,9 @@ for {set group 0} {$group < 4} {incr group} {
   }
   puts "Scan enable $group: [llength $drivers] top buffers, $level levels"
 }
+
+# -----------------------------------------------------------------------------
+# Supplies of the added cells
+# -----------------------------------------------------------------------------
+
+global_connect
