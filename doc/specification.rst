@@ -435,6 +435,11 @@ at the band's width, a core of 201.3 by 91.5 um and a die of 203.4 by 93.7 um
 (run 2 onward), and the starting utilization is 41% (41.3%) rather than the
 52% aim.
 
+The RTL was frozen at commit ``5206c40``, and this outline (die 203.418 by
+93.690 um, core 201.258 by 91.530 um, core origin at 1.08 um) was fixed with
+it. A later RTL change needs a reason from a report, a review or a failing
+test.
+
 8.2 Regions
 -----------
 

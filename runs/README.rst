@@ -70,3 +70,13 @@ command on the extracted layout. Cell area counts standard cells only.
      - 0
      - 5,005
      - `r04_first_signoff.rst`
+   * - 5
+     - as run 4, scan stitch connects its supplies, rebuilt from placement
+     - whole sign-off, recorded
+     - +37.3 (sign-off, func SS)
+     - 0
+     - +9.7 (sign-off, capture FF)
+     - 0
+     - 0
+     - 5,006
+     - `r05_signoff_pass.rst`

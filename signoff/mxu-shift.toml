@@ -11,8 +11,5 @@ workload = "test=shift"
 from_ns  = "shift_window_start_ns"
 to_ns    = "shift_window_end_ns"
 
-# The macro clocks are stopped while shifting.
-[power.macro_mw]
-fakeram_256x64    = 0.0
-fakeram7_256x32   = 0.0
-fakeregfile_64x64 = 0.0
+# The macro clocks are stopped while shifting, so the macros add no power
+# beyond what their Liberty gives, and no macro_mw is listed.

@@ -1,0 +1,61 @@
+.. =============================================================================
+.. r05_signoff_pass.rst
+.. Recorded whole sign-off run, SIGNOFF PASS
+.. =============================================================================
+
+==================================
+Run 5: recorded sign-off, mxu
+==================================
+
+1 What was run
+==============
+
+The supply check of the placed design failed at global placement, because
+the chain gates, lockup latches and scan enable buffers that the stitch adds
+had no supply connections until a later stage::
+
+  FAIL  supply pins connected        776 open supply pins
+        scan_in_gate_0/VDD is not on a POWER net
+
+The stitch now connects them itself, and the layout was rebuilt from
+placement (``make gds sources offsets``). The new global placement moved the
+chain order, so the list of registers clocked apart was written again. The
+whole sign-off command then ran on ``signoff/mxu.toml`` with ``--record``,
+and the shift workload's power and drop ran on ``signoff/mxu-shift.toml``.
+
+2 Results
+=========
+
+The verdict lines of both runs::
+
+  SIGNOFF PASS mxu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  PASS  power        5 of 5 items passed        (mxu-shift)
+  PASS  ir           2 of 2 items passed        (mxu-shift)
+
+Runs 4 and 5 are compared below.
+
+==============================  =================  =================
+Figure                          Run 4              Run 5
+==============================  =================  =================
+Test-mode hold buffers (ECO)    1,919              2,598
+Setup slack, func SS            +71.6 ps           +37.3 ps
+Setup slack, capture SS         +33.5 ps           +32.0 ps
+Hold slack, worst               +9.9 ps            +9.7 ps
+Placed cells                    35,916             35,951
+Power, six-pass window          55.2 mW            55.2 mW
+Static drop, functional         1.40% (9.8 mV)     1.40% (9.8 mV)
+Static drop, shift              not run            0.28% (1.9 mV)
+Power, shift window             not run            9.7 mW
+Open supply pins after GP       776                0
+==============================  =================  =================
+
+The figures now stand in ``runs/signoff.csv``.
+
+3 Notes
+=======
+
+Functional setup slack fell by 34 ps, because the new placement gave the
+capture ECO 679 more hold buffers in the element region. It is still met at
+every corner. Power and drop rest on the macros' typical-only Liberty and are
+estimates. DRC ran on 42 of the die's 210 windows. The shift variant ran
+only its power and drop, since every other check equals the functional run.
