@@ -49,7 +49,27 @@ Power, shift window             not run            9.7 mW
 Open supply pins after GP       776                0
 ==============================  =================  =================
 
-The figures now stand in ``runs/signoff.csv``.
+The figures now stand in ``runs/signoff.csv``. The project's own checks
+passed on the routed database (``make checks``)::
+
+  PASS  wires          37577 routed signal nets, 0 with wires above M7
+  PASS  slvt           2.9% of 35951 cells (1059), allowed 32%
+  PASS  tap 1 at TT  216.2 ps against 200 ps, +8.1%, allowed 15%
+  PASS  tap 3 at TT  645.7 ps against 600 ps, +7.6%, allowed 15%
+  SCAN SHIFT PASS: 6400 bits through 16 chains      (TT, SS and FF tap delays)
+  RESET X PASS: 286 output samples known            (RTL and netlist)
+
+The drop maps of VSS, the worse rail in both workloads, are written by
+``make ir-maps`` (``scripts/ir_map.py``) from the sign-off runs' voltage
+files.
+
+.. image:: images/r05_ir_func_VSS.png
+   :width: 600
+   :alt: VSS drop, functional six-pass workload, run 5
+
+.. image:: images/r05_ir_shift_VSS.png
+   :width: 600
+   :alt: VSS drop, shift workload, run 5
 
 3 Notes
 =======
