@@ -81,8 +81,8 @@ comes from the sign-off drop files where a sign-off run has written them, and
 otherwise from an estimate of the routed layout, in which case it is titled
 as an estimate.
 
-The views now in ``build/handoff`` were written from the layout of 17:44. The
-read-back of that set reported the figures below.
+The views now in ``build/handoff`` were written from the signed-off layout
+of run 5. The read-back of that set reported the figures below.
 
 =============================== ============================================================
 Item                            Read-back
@@ -91,11 +91,8 @@ Abstract                        203.418 x 93.690 um, 1,298 signal and 2 supply p
 Pins by edge                    272 south, 513 east, 513 west
 Timing models                   6 of 6 with all 1,298 ports
 Chains                          16, no fault between the chain file and the database
+Drop maps                       from the sign-off drop files of run 5, both workloads
 =============================== ============================================================
-
-Those views predate the M8 and M9 grid of 6 um pitch, so they must be rebuilt
-from the current layout before release. The drop maps of that set are
-estimates on the older 10 um grid and are superseded.
 
 3 Pin plan
 ==========
@@ -144,7 +141,7 @@ Paths between core_clk and ctrl_clk are timed as synchronous, and the AXI4-Lite
 ports are timed against ctrl_clk. Any skew between the two clocks at the pins
 therefore adds directly to those paths, so the parent must derive ctrl_clk from
 core_clk and balance the two at the block's pins. Inside the block the trees
-are balanced against each other. In the extracted layout of 18:25 at SS, the
+are balanced against each other. In the extracted layout of run 4 at SS, the
 control registers are clocked at a mean of 250.3 ps after the pin and the core
 register trees at means of 244.1 to 262.3 ps.
 
@@ -325,13 +322,13 @@ The figures so far are listed below.
 =================================== =============================== ===============================
 Figure                              Value                           Run
 =================================== =============================== ===============================
-Peak functional power               54.7 mW, six-pass workload      Run 3, sign-off power check
-Drop at floorplan, VSS and VDD      0.85% and 0.67%, 67.2 mW        Floorplan IR run, grid of 18:23
-Drop at floorplan, sign-off's       1.68%                           Floorplan IR run, grid of 18:23
+Peak functional power               55.2 mW, six-pass workload      Run 5, sign-off power check
+Power in shift                      9.7 mW, shift window            Run 5, shift workload
+Drop at floorplan, VSS and VDD      0.85% and 0.67%, 67.2 mW        Floorplan IR run, run 4 grid
+Drop at floorplan, sign-off's       1.68%                           Floorplan IR run, run 4 grid
 macro powers
-Drop at sign-off, worst rail        2.443% VSS, over the limit      Layout of 18:11, before the
-                                                                    6 um pitch
-Drop at sign-off, current grid      not yet measured                Layout of 18:25
+Drop at sign-off, functional        1.40% VSS, 0.98% VDD            Run 5
+Drop at sign-off, shift             0.28% VSS, 0.27% VDD            Run 5
 =================================== =============================== ===============================
 
 9 Macro estimates

@@ -600,27 +600,26 @@ Only ``COLS = 2`` meets the throughput of 8 products per cycle.
 
 The figures below come from the implementation runs, which are recorded in
 ``runs/``, from the testbench and from the floorplan IR runs. Each names the
-run that made it, and a layout named by a time is one of the layouts after
-run 3. A figure that no run has produced yet is marked as not yet measured.
+run that made it.
 
 ================================== =================== =============================================
 Figure                             Plan                Measured
 ================================== =================== =============================================
-Standard cell instances            48,000              24,354 synthesized and 27,913 placed (run 1)
-Standard cell area                 5,500 um2           3,511 um2 synthesized (run 1), 4,922 um2
-                                                       routed with the hold buffers (run 3)
+Standard cell instances            48,000              24,354 synthesized (run 1), 35,951 placed
+                                                       with taps, tree and hold buffers (run 5)
+Standard cell area                 5,500 um2           3,511 um2 synthesized (run 1), 5,006 um2
+                                                       routed with the hold buffers (run 5)
 Core outline                       202 x 92 um         201.3 x 91.5 um, die 203.4 x 93.7 um
                                                        (run 2 onward)
 Starting utilization               52%                 41.3% (run 2 onward)
 Scan flops per group               22 to 28% each      24.9, 24.3, 24.3 and 26.4% (run 1)
-Peak functional power              about 50 mW         54.7 mW on the six-pass workload (run 3,
+Peak functional power              about 50 mW         55.2 mW on the six-pass workload (run 5,
                                                        sign-off power check)
 Static IR drop at floorplan        at most 2.0%        0.85% VSS and 0.67% VDD with the macro powers
                                                        of section 8.4, 1.68% with the sign-off's
-                                                       macro powers (grid of 18:23)
-Static IR drop at sign-off         at most 2.4%        not yet measured on the grid of 18:23 (the
-                                                       layout of 18:11, on the older grid, read
-                                                       2.443% on VSS)
+                                                       macro powers (grid of run 4)
+Static IR drop at sign-off         at most 2.4%        1.40% VSS functional, 0.28% VSS shift
+                                                       (run 5)
 Three-pass chunk cycles            3,072               3,072 (testbench run three_pass)
 ================================== =================== =============================================
 
