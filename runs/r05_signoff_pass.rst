@@ -59,6 +59,23 @@ passed on the routed database (``make checks``)::
   SCAN SHIFT PASS: 6400 bits through 16 chains      (TT, SS and FF tap delays)
   RESET X PASS: 286 output samples known            (RTL and netlist)
 
+The clock trees of the extracted layout at SS (``make clock-report
+CLOCK_STAGE=6_final``) are balanced across the groups within 32 ps of mean
+insertion, and the control registers sit between them::
+
+  tree       sinks       count    min ps   mean ps    max ps  skew ps
+  control    registers     106     249.9     250.5     251.3      1.4
+  group_0    macros          6     197.1     206.6     212.7     15.6
+  group_0    registers    1532     241.7     252.6     260.1     18.3
+  group_1    registers    1492     240.6     246.9     254.1     13.5
+  group_2    registers    1492     241.7     244.0     247.0      5.3
+  group_3    macros          4     236.5     246.1     254.2     17.7
+  group_3    registers    1516     252.4     262.8     273.1     20.7
+
+At TT the group register means are 186.0, 179.8, 182.7 and 194.8 ps and the
+control registers 183.9 ps. The macros are clocked ahead of their groups,
+which covers their input hold.
+
 The drop maps of VSS, the worse rail in both workloads, are written by
 ``make ir-maps`` (``scripts/ir_map.py``) from the sign-off runs' voltage
 files.
