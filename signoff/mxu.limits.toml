@@ -96,3 +96,7 @@ load_ff = 5
 [[goal]]
 figure = "bench_three_pass_chunk_cycles"
 max = 3072
+
+[[goal]]
+figure = "die_area_um2"
+max = 15250                    # outline at 52% starting utilization, fixed at RTL freeze
