@@ -63,7 +63,7 @@ export MACRO_ROWS_HALO_Y   = 2
 export POST_GLOBAL_PLACE_TCL = $(MXU_ROOT)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(MXU_ROOT)/flow/detail_place.tcl
 
-export PLACE_DENSITY       = 0.62
+export PLACE_DENSITY       = 0.70
 
 # -----------------------------------------------------------------------------
 # Clock tree

@@ -31,9 +31,13 @@ proc snap_down {value grid} {
 # Outline
 # -----------------------------------------------------------------------------
 
-set utilization    0.52
-set aspect_ratio   2.2
-set core_margin    1.08
+# The outline was fixed at RTL freeze: 302 rows and the width of the packed
+# north band. It is not recomputed from the cell area, since one row more
+# would put the die over its area limit.
+set core_width   179.226
+set core_rows    302
+set core_height  [expr {$core_rows * $row_height}]
+set core_margin  1.08
 
 set cell_area  0.0
 set macro_area 0.0
@@ -47,9 +51,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $row_height]
-set core_width  [snap [expr {$core_area / $core_height}] $site_width]
+# The synthesized cell area stays in the database, so later checks can give
+# the starting utilization after scan, taps and repair have added cells.
+odb::dbDoubleProperty_create $block starting_cell_area $cell_area
 
 # -----------------------------------------------------------------------------
 # Macros by query
@@ -99,7 +103,7 @@ set accumulator_pairs [list [lrange $accumulators 0 1] [lrange $accumulators 2 3
 set halo             $::env(MACRO_ROWS_HALO_X)
 set ring_column      14.0
 set pin_channel      6.0
-set accumulator_gap  30.0
+set accumulator_gap  8.0
 set least_row        14.0
 
 proc pair_width {pair} {
@@ -122,13 +126,8 @@ set accumulator_width [pair_width [lindex $accumulator_pairs 0]]
 set snap_room 0.540
 set band_width [expr {2 * ($ring_column + $halo) + $operand_width \
                       + 2 * $accumulator_width + $accumulator_gap + $snap_room}]
-
-# A core too narrow for the band is widened, and its height follows from the
-# aspect ratio. The outline keeps its shape for the tile, and the starting
-# utilization falls below the aim instead.
-if {$core_width < $band_width} {
-  set core_width  [snap $band_width $site_width]
-  set core_height [snap [expr {$core_width / $aspect_ratio}] $row_height]
+if {$band_width > $core_width + 1e-6} {
+  error [format "floorplan: north band needs %.3f um, core is %.3f um" $band_width $core_width]
 }
 
 set core_left   $core_margin
@@ -141,8 +140,8 @@ set die_height  [expr {$core_height + 2 * $core_margin}]
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_left $core_bottom $core_right $core_top]
 
-puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.3f, aspect %.2f" \
-  $cell_area $macro_area $core_width $core_height \
+puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um (%.1f um2), utilization %.4f, aspect %.2f" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}] \
   [expr {($cell_area + $macro_area) / ($core_width * $core_height)}] \
   [expr {$core_width / $core_height}]]
 
@@ -189,11 +188,24 @@ foreach pair $operand_pairs {
   set x [expr {[place_pair $pair $x $core_top] + $pair_gap}]
 }
 
-# The east pairs are snapped down, so the east ring column keeps its width.
-set x [snap_down [expr {$core_right - $ring_column - $halo - 2 * $accumulator_width - $accumulator_gap}] $site_width]
-place_pair [lindex $accumulator_pairs 0] $x $core_top
-set x [snap_down [expr {$core_right - $ring_column - $halo - $accumulator_width}] $site_width]
-place_pair [lindex $accumulator_pairs 1] $x $core_top
+# The east pair is snapped down, so the east ring column keeps its width.
+# The west pair stands exactly one accumulator gap west of it. The macro
+# width is no multiple of the site, so that pair is left off the site grid.
+set east_x [snap_down [expr {$core_right - $ring_column - $halo - $accumulator_width}] $site_width]
+set west_x [expr {$east_x - $accumulator_gap - $accumulator_width}]
+if {$west_x < $x} {
+  error [format "floorplan: accumulators at %.3f um overlap the operand pairs ending at %.3f um" $west_x $x]
+}
+lassign [lindex $accumulator_pairs 0] left right
+$left setOrient MY
+$left setLocation [expr {round($west_x * $dbu)}] \
+  [expr {round([snap_down [expr {$core_top - [macro_height $left]}] $macro_grid] * $dbu)}]
+$left setPlacementStatus FIRM
+$right setOrient R0
+$right setLocation [expr {round(($west_x + [macro_width $left] + $pin_channel) * $dbu)}] \
+  [expr {round([snap_down [expr {$core_top - [macro_height $right]}] $macro_grid] * $dbu)}]
+$right setPlacementStatus FIRM
+place_pair [lindex $accumulator_pairs 1] $east_x $core_top
 
 # -----------------------------------------------------------------------------
 # Halos and channels

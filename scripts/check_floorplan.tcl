@@ -88,16 +88,39 @@ set core_area   [expr {$core_width * $core_height}]
 set cell_area   [area $cells]
 set macro_area  [area $macros]
 
-# The outline follows the macro row and the aspect ratio, so the utilization
-# is only held to a wide band around the planned 52%.
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-result utilization [expr {$utilization >= 35.0 && $utilization <= 60.0}] \
-  [format "%.1f%% (cells %.1f um2, macros %.1f um2, core %.1f um2), allowed 35 to 60%%" \
-     $utilization $cell_area $macro_area $core_area]
+# The outline was fixed at RTL freeze. The starting utilization counts the
+# synthesized cells, whose area the floorplan stores in the database, and
+# the macros over the core.
+set outline_core {179.226 81.540}
+set outline_die  {181.386 83.700}
+set die_width    [microns [$die dx]]
+set die_height   [microns [$die dy]]
+set die_area     [expr {$die_width * $die_height}]
+
+set outline_ok [expr {abs($core_width - [lindex $outline_core 0]) < 0.0005
+                      && abs($core_height - [lindex $outline_core 1]) < 0.0005
+                      && abs($die_width - [lindex $outline_die 0]) < 0.0005
+                      && abs($die_height - [lindex $outline_die 1]) < 0.0005
+                      && $die_area <= 15250.0}]
+result outline $outline_ok \
+  [format "core %.3f x %.3f um, die %.3f x %.3f um (%.1f um2), fixed at core %s x %s and die %s x %s um, at most 15250 um2" \
+     $core_width $core_height $die_width $die_height $die_area {*}$outline_core {*}$outline_die]
+
+set start_property [odb::dbDoubleProperty_find $block starting_cell_area]
+if {$start_property eq "NULL"} {
+  result utilization 0 "no synthesized cell area stored in the database"
+} else {
+  set start_area  [$start_property getValue]
+  set utilization [expr {100.0 * ($start_area + $macro_area) / $core_area}]
+  result utilization [expr {$utilization >= 52.0}] \
+    [format "%.2f%% at the start (synthesized cells %.1f um2, macros %.1f um2, core %.1f um2), at least 52%%" \
+       $utilization $start_area $macro_area $core_area]
+  note density [format "%.1f%% now (cells %.1f um2)" [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area]
+}
 
 set aspect [expr {$core_width / $core_height}]
-result aspect [expr {$aspect >= 2.0 && $aspect <= 2.4}] \
-  [format "%.2f (core %.3f x %.3f um), allowed 2.0 to 2.4" $aspect $core_width $core_height]
+result aspect [expr {$aspect >= 2.15 && $aspect <= 2.25}] \
+  [format "%.2f (core %.3f x %.3f um), allowed 2.15 to 2.25" $aspect $core_width $core_height]
 
 # -----------------------------------------------------------------------------
 # Macros
@@ -127,6 +150,33 @@ result macros [expr {[llength $macros] > 0 && [llength $outside] == 0 && [llengt
 result orientation [expr {[llength $macros] > 0 && [llength $turned] == 0}] \
   [format "%d of %d macros in R0, MY, MX or R180 %s" \
      [expr {[llength $macros] - [llength $turned]}] [llength $macros] $turned]
+
+# Accumulator pairs and ring columns
+set accumulator_boxes [lsort -integer -index 0 [lmap inst $macros {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
+    continue
+  }
+  set box [$inst getBBox]
+  list [$box xMin] [$box xMax]
+}]]
+if {[llength $accumulator_boxes] == 4} {
+  set pair_gap [microns [expr {[lindex $accumulator_boxes 2 0] - [lindex $accumulator_boxes 1 1]}]]
+  result pair_gap [expr {abs($pair_gap - 8.0) < 0.0015}] \
+    [format "%.3f um between the accumulator pairs, fixed at 8.000 um" $pair_gap]
+} else {
+  result pair_gap 0 "[llength $accumulator_boxes] accumulator macros, 4 expected"
+}
+
+set west_edge [$core xMax]
+set east_edge [$core xMin]
+foreach inst $macros {
+  set west_edge [expr {min($west_edge, [[$inst getBBox] xMin])}]
+  set east_edge [expr {max($east_edge, [[$inst getBBox] xMax])}]
+}
+set west_column [microns [expr {$west_edge - $halo_x - [$core xMin]}]]
+set east_column [microns [expr {[$core xMax] - $east_edge - $halo_x}]]
+result ring_columns [expr {$west_column >= 14.0 && $east_column >= 14.0}] \
+  [format "west %.3f um, east %.3f um beside the macro halos, at least 14 um" $west_column $east_column]
 
 # -----------------------------------------------------------------------------
 # Halos and keep-outs
