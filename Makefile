@@ -37,7 +37,7 @@ EQ_NETLIST         ?= $(PLACED_NETLIST)
 EQ_CLOCKS          := core_clk ctrl_clk test_clk
 EQ_LIBS             = $(SYNTH_LIBS)
 
-.PHONY: all synth floorplan ir-floorplan place cts clock-report grt route final gds sources picture offsets signoff \
+.PHONY: all synth floorplan ir-floorplan ir-floorplan-shifted place cts clock-report grt route final gds sources picture offsets signoff \
         ci model-test signoff-function check-placed equivalence-placed signoff-early sim equivalence clean
 
 all: place
@@ -89,6 +89,15 @@ ir-floorplan: $(FLOW_RESULTS)/2_floorplan.odb flow/ir_floorplan.tcl flow/bumps.t
 	IR_DATABASE=$< IR_OUTPUT=$(IR_FLOORPLAN_DIR) \
 	    $(call layout_script,flow/ir_floorplan.tcl,$(IR_FLOORPLAN_DIR)/ir.log)
 	grep -E "^IR" $(IR_FLOORPLAN_DIR)/ir.log
+
+# The same with the bump array moved by 25 um in both axes, as a sensitivity
+# of the drop to the placement of the block on the chip. It is not judged.
+ir-floorplan-shifted: $(FLOW_RESULTS)/2_floorplan.odb flow/ir_floorplan.tcl flow/bumps.tcl
+	mkdir -p $(IR_FLOORPLAN_DIR)_shifted
+	MXU_FLOW=$(CURDIR)/flow PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 BUMP_SHIFT="25.0 25.0" \
+	IR_DATABASE=$< IR_OUTPUT=$(IR_FLOORPLAN_DIR)_shifted \
+	    $(call layout_script,flow/ir_floorplan.tcl,$(IR_FLOORPLAN_DIR)_shifted/ir.log)
+	grep -E "^IR" $(IR_FLOORPLAN_DIR)_shifted/ir.log
 
 # -----------------------------------------------------------------------------
 # Placement

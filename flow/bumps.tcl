@@ -3,25 +3,39 @@
 # Supply bump places over the mxu die
 # =============================================================================
 
-# Each rail has its bumps on a 50 um grid, and the VSS grid is moved 25 um in
-# both axes against the VDD grid. The pattern is centred on the die, with VDD
-# 12.5 um south-west and VSS 12.5 um north-east of the centre, and a bump is
-# kept where its centre lies on the die.
+# The chip's bumps stand on a 50 um grid with VDD and VSS in a checkerboard,
+# so the nearest bumps of one rail are 70.7 um apart. The block is placed
+# with its die centre midway between four bumps, and the bump nearest the
+# south-west corner is VDD. A bump is kept where its centre lies on the die.
+# BUMP_SHIFT moves the whole array by x and y microns, for the sensitivity
+# of the drop to the placement of the block on the chip.
 
 set ::bump_pitch   50.0
-set ::bump_offset  25.0
 set ::bump_pad     20.0
+set ::bump_shift   {0.0 0.0}
+if {[info exists ::env(BUMP_SHIFT)] && $::env(BUMP_SHIFT) ne ""} {
+  set ::bump_shift $::env(BUMP_SHIFT)
+}
 
 # Returns {x y} centres in microns of the bumps of net (VDD or VSS).
 proc bump_centres {net die_width die_height} {
-  set shift [expr {$net eq "VDD" ? -$::bump_offset / 2 : $::bump_offset / 2}]
-  set first_x [expr {fmod($die_width / 2 + $shift, $::bump_pitch)}]
-  set first_y [expr {fmod($die_height / 2 + $shift, $::bump_pitch)}]
+  lassign $::bump_shift shift_x shift_y
+  set origin_x [expr {$die_width / 2 - $::bump_pitch / 2 + $shift_x}]
+  set origin_y [expr {$die_height / 2 - $::bump_pitch / 2 + $shift_y}]
+  set first_i [expr {int(floor(-$origin_x / $::bump_pitch))}]
+  set first_j [expr {int(floor(-$origin_y / $::bump_pitch))}]
+  set last_i  [expr {int(ceil(($die_width - $origin_x) / $::bump_pitch))}]
+  set last_j  [expr {int(ceil(($die_height - $origin_y) / $::bump_pitch))}]
 
   set centres {}
-  for {set x $first_x} {$x < $die_width} {set x [expr {$x + $::bump_pitch}]} {
-    for {set y $first_y} {$y < $die_height} {set y [expr {$y + $::bump_pitch}]} {
-      lappend centres [list $x $y]
+  for {set i $first_i} {$i <= $last_i} {incr i} {
+    for {set j $first_j} {$j <= $last_j} {incr j} {
+      set rail [expr {($i + $j) % 2 != 0 ? "VDD" : "VSS"}]
+      set x [expr {$origin_x + $i * $::bump_pitch}]
+      set y [expr {$origin_y + $j * $::bump_pitch}]
+      if {$rail eq $net && $x >= 0 && $x <= $die_width && $y >= 0 && $y <= $die_height} {
+        lappend centres [list $x $y]
+      }
     }
   }
   return $centres
