@@ -165,15 +165,16 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route.tcl
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(call flow_step,do-5_2_route)
 
-# The routed and filled database goes through the hold repair of each test
+# The routed and filled database goes through the timing repair of each
 # mode at each corner, each followed by routing, on its way to 5_route.odb,
-# which the final stages read.
+# which the final stages read. The functional steps take the hold from the
+# input ports, which the flow leaves to them.
 ECO_DIR            := $(BUILD)/backend/eco
-ECO_STEPS          := shift:SLOW shift:FAST capture:SLOW capture:FAST
+ECO_STEPS          := func:SLOW func:FAST shift:SLOW shift:FAST capture:SLOW capture:FAST
 ECO_SETTINGS       := SLOW_LIB_FILES FAST_LIB_FILES FILL_CELLS RCX_RULES DONT_USE_CELLS
 ECO_ENV             = . $(ECO_DIR)/settings.sh && \
                       ECO_FILL_CELLS="$$FILL_CELLS" ECO_DONT_USE="$$DONT_USE_CELLS" \
-                      ECO_REPORTS=$(ECO_DIR) ECO_HOLD_MARGIN=2 \
+                      ECO_REPORTS=$(ECO_DIR) ECO_HOLD_MARGIN=-0.01 \
                       MXU_FLOW=$(CURDIR)/flow MXU_CONSTRAINTS=$(CURDIR)/constraints \
                       PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 

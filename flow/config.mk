@@ -85,8 +85,9 @@ export CTS_ARGS            = -buf_list BUFx12f_ASAP7_75t_L \
                              -repair_clock_nets
 
 # Macro inputs need about 50 ps of hold at every corner, and the routed
-# parasitics move hold by a few picoseconds, hence the margin.
-export HOLD_SLACK_MARGIN   = 15
+# parasitics move hold by a few picoseconds, hence the margin. What the
+# routed wires still leave is repaired by the ECO after routing.
+export HOLD_SLACK_MARGIN   = 5
 export SETUP_SLACK_MARGIN  = 10
 
 # -----------------------------------------------------------------------------

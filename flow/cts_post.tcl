@@ -26,59 +26,76 @@ proc output_net {inst} {
 }
 
 # -----------------------------------------------------------------------------
-# Test clock
+# Clock ports to the root muxes
 # -----------------------------------------------------------------------------
 
-# In the functional constraints test_clk reaches only the scan enable
-# retiming flops, and the tree builder strings buffers between the taps of
-# the delay line and behind the test muxes to even them out. That would undo
-# the stagger and delay group 3 in capture, so every tree buffer from the
-# test_clk port up to the functional muxes is taken out again.
-set removed 0
-set queue [list [[$block findBTerm test_clk] getNet]]
-set seen  [dict create]
-while {[llength $queue] > 0} {
-  set queue [lassign $queue net]
-  set again 1
-  while {$again} {
-    set again 0
+# The tree builder evens out the group trees with buffers in front of the
+# root muxes, on core_clk only. The test clock then reaches the groups
+# without them, and in capture the element groups were clocked up to 37 ps
+# ahead of the rest, which cost over a thousand hold buffers. So every tree
+# buffer from a clock port up to the functional muxes is taken out, and the
+# trees are evened out behind the muxes instead, where both clocks pass.
+# On test_clk the walk passes the delay line and the test muxes, whose
+# stagger must stay as drawn.
+proc remove_root_buffers {block port keep_port_buffer} {
+  set removed 0
+  set port_net [[$block findBTerm $port] getNet]
+  set queue [list $port_net]
+  set seen  [dict create]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    set again 1
+    while {$again} {
+      set again 0
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match clkbuf_* [$inst getName]]} {
+          continue
+        }
+        set out_net [output_net $inst]
+        if {$keep_port_buffer && $net eq $port_net} {
+          lappend queue $out_net
+          continue
+        }
+        foreach load [$out_net getITerms] {
+          set load_inst [$load getInst]
+          if {$load_inst ne $inst} {
+            set dont_touch [$load_inst isDoNotTouch]
+            $load_inst setDoNotTouch 0
+            $load disconnect
+            $load connect $net
+            $load_inst setDoNotTouch $dont_touch
+          }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out_net
+        incr removed
+        set again 1
+        break
+      }
+    }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match clkbuf_* [$inst getName]]} {
-        continue
-      }
-      set out_net [output_net $inst]
-      foreach load [$out_net getITerms] {
-        set load_inst [$load getInst]
-        if {$load_inst ne $inst} {
-          set dont_touch [$load_inst isDoNotTouch]
-          $load_inst setDoNotTouch 0
-          $load disconnect
-          $load connect $net
-          $load_inst setDoNotTouch $dont_touch
+      set passes [expr {[string match u_clocks.u_delay_* [$inst getName]]
+                        || [string match u_clocks.u_test_mux_* [$inst getName]]}]
+      if {[$iterm isInputSignal] && $passes} {
+        set out_net [output_net $inst]
+        if {![dict exists $seen [$out_net getName]]} {
+          dict set seen [$out_net getName] 1
+          lappend queue $out_net
         }
       }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $out_net
-      incr removed
-      set again 1
-      break
     }
   }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set passes [expr {[string match u_clocks.u_delay_* [$inst getName]]
-                      || [string match u_clocks.u_test_mux_* [$inst getName]]}]
-    if {[$iterm isInputSignal] && $passes} {
-      set out_net [output_net $inst]
-      if {![dict exists $seen [$out_net getName]]} {
-        dict set seen [$out_net getName] 1
-        lappend queue $out_net
-      }
-    }
-  }
+  return $removed
 }
-puts "Test clock tree buffers removed: $removed"
+
+# The buffer at the port of each functional clock stays, since every
+# switching port must meet a buffer before logic, and it feeds all muxes
+# of its clock alike.
+foreach {port keep} {test_clk 0 core_clk 1 ctrl_clk 1} {
+  puts "Tree buffers removed between $port and the root muxes: [remove_root_buffers $block $port $keep]"
+}
 
 # -----------------------------------------------------------------------------
 # Macro clocks
@@ -133,54 +150,122 @@ detailed_placement
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
-# Control clock against the group clocks
+# Group trees evened out behind their muxes
 # -----------------------------------------------------------------------------
 
-# The control tree has a hundred registers and comes out about 100 ps
-# earlier than the group trees. Buffers right behind its root mux delay it
-# until both mean arrivals at the slow corner are within half a buffer. They
-# sit behind the mux, so the control registers keep the same place in the
-# tree in the test modes, where they share the test clock of group 3.
-set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
-set mux_box  [[$block findInst u_clocks.u_ctrl_mux.u_clock_and_or] getBBox]
-set location [list [$mux_box xMin] [expr {[$mux_box yMax] + round(0.54 * $dbu)}]]
-set scenes [lmap scene [sta::scenes] {$scene name}]
-set slow_scene [lindex [lsearch -inline -all -glob $scenes *slow*] 0]
-set step_delay 0.0
-set delay_buffers {}
-for {set count 0} {$count < 16} {incr count} {
-  set core_mean [mean_clock_arrival core_clk $slow_scene]
-  set ctrl_mean [mean_clock_arrival ctrl_clk $slow_scene]
-  set gap [expr {$core_mean - $ctrl_mean}]
-  puts [format "Control clock balance: core %.1f ps, ctrl %.1f ps, gap %.1f ps" $core_mean $ctrl_mean $gap]
-  if {$count > 0} {
-    set step_delay [expr {$last_gap - $gap}]
-  }
-  if {$gap < max($step_delay / 2, 5.0)} {
-    break
-  }
-  set last_gap $gap
-  set mux [$block findInst u_clocks.u_ctrl_mux.u_clock_and_or]
-  set root_net [[$mux findITerm Y] getNet]
-  set buffer [odb::dbInst_create $block $delay_master "ctrl_clock_delay_$count"]
-  set net [odb::dbNet_create $block "ctrl_clock_delay_net_$count"]
-  $net setSigType CLOCK
-  foreach load [$root_net getITerms] {
-    if {[$load isInputSignal]} {
-      $load disconnect
-      $load connect $net
+# Each tree takes delay buffers right behind its root mux until the mean
+# register arrivals of all five trees at the slow corner are within half a
+# buffer of the latest. The buffers sit behind the muxes, so the trees stay
+# even in capture, and in shift they keep the drawn stagger. The macro clock
+# buffer stays on the mux output, so the macros keep their lead.
+set root_muxes {u_clocks.u_func_mux_0 u_clocks.u_func_mux_1 u_clocks.u_func_mux_2
+                u_clocks.u_func_mux_3 u_clocks.u_ctrl_mux}
+
+# Register clock pins of a tree, found forward through buffers and gates.
+proc tree_registers {block root_net} {
+  set pins  {}
+  set queue [list $root_net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match macro_clock_buffer_* [$inst getName]] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[regexp {^(BUF|INV|ICG|CKINV)} $master]} {
+        set out_net [output_net $inst]
+        if {$out_net ne "NULL"} {
+          lappend queue $out_net
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins "[$inst getName]/CLK"
+      }
     }
   }
-  [$buffer findITerm A] connect $root_net
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation {*}$location
-  $buffer setPlacementStatus PLACED
-  lappend delay_buffers $buffer
-  estimate_parasitics -placement
+  return $pins
+}
+
+proc mean_arrival {pin_names scene} {
+  set sum 0.0
+  set count 0
+  foreach name $pin_names {
+    set pin [get_pins -quiet [string map {\\ {}} $name]]
+    if {$pin eq ""} {
+      continue
+    }
+    with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
+    if {[regexp {\(\S+ \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
+      set sum [expr {$sum + ($early + $late) / 2}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "cts_post: no register arrivals among [llength $pin_names] clock pins"
+  }
+  return [expr {$sum / $count}]
+}
+
+proc root_net {block mux_name} {
+  return [[[$block findInst $mux_name.u_clock_and_or] findITerm Y] getNet]
+}
+
+set scenes [lmap scene [sta::scenes] {$scene name}]
+set slow_scene [lindex [lsearch -inline -all -glob $scenes *slow*] 0]
+set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
+
+set registers [dict create]
+set means     [dict create]
+foreach mux $root_muxes {
+  dict set registers $mux [tree_registers $block [root_net $block $mux]]
+  dict set means $mux [mean_arrival [dict get $registers $mux] $slow_scene]
+}
+
+set delay_buffers {}
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+foreach mux $root_muxes {
+  set step_delay 0.0
+  for {set count 0} {$count < 24} {incr count} {
+    set mean [dict get $means $mux]
+    set gap [expr {$latest - $mean}]
+    puts [format "Tree balance %s: %d registers, mean %.1f ps, %.1f ps behind the latest" \
+      $mux [llength [dict get $registers $mux]] $mean $gap]
+    if {$count > 0} {
+      set step_delay [expr {$last_gap - $gap}]
+    }
+    if {$gap < max($step_delay / 2, 5.0)} {
+      break
+    }
+    set last_gap $gap
+
+    set mux_inst [$block findInst $mux.u_clock_and_or]
+    set root [root_net $block $mux]
+    set buffer [odb::dbInst_create $block $delay_master "[string map {u_clocks.u_ {}} $mux]_delay_$count"]
+    set net [odb::dbNet_create $block "[string map {u_clocks.u_ {}} $mux]_delay_net_$count"]
+    $net setSigType CLOCK
+    foreach load [$root getITerms] {
+      if {[$load isInputSignal] && ![string match macro_clock_buffer_* [[$load getInst] getName]]} {
+        $load disconnect
+        $load connect $net
+      }
+    }
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $net
+    set mux_box [$mux_inst getBBox]
+    $buffer setLocation [$mux_box xMin] [expr {[$mux_box yMax] + round(0.54 * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    lappend delay_buffers $buffer
+    estimate_parasitics -placement
+    dict set means $mux [mean_arrival [dict get $registers $mux] $slow_scene]
+  }
 }
 foreach buffer $delay_buffers {
   $buffer setDoNotTouch 1
 }
+puts "Tree balance: [llength $delay_buffers] delay buffers behind the root muxes"
 detailed_placement
 estimate_parasitics -placement
 
@@ -190,6 +275,14 @@ report_clock_latency -digits 1
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
+
+# Hold from the input ports is left to the routed ECO, which times one
+# corner a session on extracted wires. Here the estimated leaf wires of the
+# tall ring column put the ring registers 46 ps behind the port reference
+# at FF, against 16 ps once routed, and the repair padded every ring input
+# with about six buffers. This setting is part of the layout database only,
+# never of the sign-off constraints, and the later flow stages keep it.
+set_false_path -hold -from [all_inputs]
 
 repair_timing_helper
 detailed_placement

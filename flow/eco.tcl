@@ -1,14 +1,15 @@
 # =============================================================================
 # eco.tcl
-# Timing repair of one test mode on the routed mxu
+# Timing repair of one mode on the routed mxu
 # =============================================================================
 
 # The flow times the functional mode alone, where test_mode holds the scan
-# ports and the scan enable still. Their paths in shift and capture are
-# repaired here on the routed database, one mode and corner a session as at
-# sign-off, because the port delays count from the mean clock arrival of
-# that mode and corner, found on extracted wires. New and resized cells are
-# placed, and the nets that they touch lose their wires for eco_route.tcl.
+# ports and the scan enable still. Their paths in shift and capture, and the
+# hold from the functional input ports, are repaired here on the routed
+# database, one mode and corner a session as at sign-off, because the port
+# delays count from the mean clock arrival of that mode and corner, found on
+# extracted wires. New and resized cells are placed, and the nets that they
+# touch lose their wires for eco_route.tcl.
 
 set ::clock_tree_built 1
 set mode   $::env(ECO_MODE)
@@ -49,6 +50,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
 }
 
+# A hold margin just below zero repairs every end that misses and leaves
+# out the padding of ends that meet hold narrowly. At a margin of 2 ps that
+# padding took 1,250 buffers in the capture steps alone.
 remove_fillers
 repair_timing -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN)
 
@@ -67,6 +71,87 @@ foreach data_pin [get_pins {u_clocks.scan_en_retimed*/D}] {
   }
   puts [format "ECO $mode $corner: %s setup slack %.1f ps after %d clock buffers" \
     [get_full_name $data_pin] [get_property $data_pin slack_max] $count]
+}
+
+# Hold buffers by class
+# Each new buffer is traced back through buffers to the driver of its chain
+# and forward through buffers to the pins that the chain feeds. A chain that starts
+# at an input port or ends at an output port is a port path, one that ends
+# on a scan input a scan path, and the rest functional paths.
+proc new_cell {inst} {
+  global before
+  return [expr {![dict exists $before [$inst getName]]}]
+}
+
+proc chain_driver {inst} {
+  for {set depth 0} {$depth < 256} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return port
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"
+        || ![string match BUF* [[$driver getMaster] getName]]} {
+      return cell
+    }
+    set inst $driver
+  }
+  return cell
+}
+
+proc chain_sinks {inst} {
+  set sinks {}
+  set queue [list $inst]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    set net [[$current findITerm Y] getNet]
+    foreach bterm [$net getBTerms] {
+      lappend sinks [list port port]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[$load findITerm Y] ne "NULL" && [string match BUF* [[$load getMaster] getName]]} {
+        lappend queue $load
+      } else {
+        lappend sinks [list [[$iterm getMTerm] getName] [lindex [split [$load getName] .] 0]]
+      }
+    }
+  }
+  return $sinks
+}
+
+set classes [dict create scan 0 functional 0 port 0]
+set modules [dict create]
+foreach inst [$block getInsts] {
+  if {![new_cell $inst] || [$inst findITerm A] eq "NULL" || [$inst findITerm Y] eq "NULL"} {
+    continue
+  }
+  set sinks [chain_sinks $inst]
+  set pins [lmap sink $sinks {lindex $sink 0}]
+  if {[chain_driver $inst] eq "port" || "port" in $pins} {
+    set class port
+  } elseif {"SI" in $pins} {
+    set class scan
+  } else {
+    set class functional
+  }
+  dict incr classes $class
+  set sink_module [lindex $sinks 0 1]
+  dict incr modules "$class $sink_module"
+}
+puts "ECO $mode $corner: hold buffers by class: [join [lmap {key value} $classes {list $key $value}] {, }]"
+foreach {key value} [lsort -stride 2 -index 1 -integer -decreasing $modules] {
+  puts [format "ECO %s %s: %-34s %5d" $mode $corner $key $value]
 }
 
 # Only cells that the repair added or sized move; the rest stay where they

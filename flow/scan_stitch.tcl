@@ -45,6 +45,57 @@ for {set group 0} {$group < 4} {incr group} {
 }
 set test_mode_net [[$block findBTerm test_mode] getNet]
 
+# The gates that retime and enable each group's scan enable drive the test
+# mux select at the clock root. Global placement draws them towards the
+# scan enable pins of their group, which left a one-fold inverter driving
+# 70 um back to the mux. They are moved beside their test mux, with the
+# cells of their cone that drive nothing else, and the tree buffer below
+# starts from there.
+proc single_load_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return NULL
+  }
+  set driver NULL
+  set loads 0
+  foreach net_iterm [$net getITerms] {
+    if {[$net_iterm isOutputSignal]} {
+      set driver [$net_iterm getInst]
+    } elseif {[$net_iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$driver eq "NULL" || $loads != 1 || [[$driver getMaster] isBlock]} {
+    return NULL
+  }
+  return $driver
+}
+
+for {set group 0} {$group < 4} {incr group} {
+  set select [clock_root_cell "u_clocks.u_test_mux_${group}.u_clock_and_or"]
+  set source [[dict get $enable_of_group $group] getFirstDriverTerm]
+  if {$source eq "NULL"} {
+    error "scan_stitch: scan enable $group has no driver"
+  }
+  set cone [list [$source getInst]]
+  for {set index 0} {$index < [llength $cone] && [llength $cone] < 6} {incr index} {
+    foreach iterm [[lindex $cone $index] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+        set driver [single_load_driver $iterm]
+        if {$driver ne "NULL" && [lsearch -exact $cone $driver] < 0} {
+          lappend cone $driver
+        }
+      }
+    }
+  }
+  set box [$select getBBox]
+  foreach inst $cone {
+    $inst setLocation [$box xMin] [expr {[$box yMax] + [$box getDY]}]
+    $inst setPlacementStatus PLACED
+  }
+  puts "Scan enable $group gates beside the test mux: [lmap inst $cone {$inst getName}]"
+}
+
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -67,6 +118,23 @@ proc new_cell {master name location} {
 proc new_net {name} {
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
+
+# The scan enable port now meets the retiming flops beside the clock root
+# only a few microns away, and the flow buffers no port that is held by
+# case analysis. Every switching port must meet a buffer before logic, so
+# one is put at this port, and kept from the buffer removal of the repair.
+set scan_en_net [[$block findBTerm scan_en] getNet]
+set scan_en_buffer [new_cell $buffer_master scan_en_port_buffer [pin_center [$block findBTerm scan_en]]]
+set scan_en_loads [new_net scan_en_port]
+foreach iterm [$scan_en_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $scan_en_loads
+  }
+}
+[$scan_en_buffer findITerm A] connect $scan_en_net
+[$scan_en_buffer findITerm Y] connect $scan_en_loads
+$scan_en_buffer setDoNotTouch 1
 
 # -----------------------------------------------------------------------------
 # Scan order
