@@ -335,10 +335,13 @@ Load of the next tile and the drain          Independent. Loading continues whil
 ===========
 
 With ``test_mode`` at 0 the scan ports have no effect and ``scan_out`` is 0.
-With ``test_mode`` at 1 every flop runs on ``test_clk``. While ``scan_en`` is
-1 (shift) the functional ports carry no defined values. While ``scan_en`` is 0
-(capture) every group runs on the undelayed ``test_clk`` with its functional
-inputs and clock-gate enables, so the ring stages pass ``ring_in`` to
+``scan_en`` is then ignored. It may change in any cycle, with ``test_clk``
+running or stopped, and no other port depends on it. With ``test_mode`` at 1
+every flop runs on ``test_clk``. While ``scan_en`` is 1 (shift) the functional
+ports carry no defined values and the ten macros get no clock. They are
+neither read nor written in shift and keep their contents. While ``scan_en``
+is 0 (capture) every group runs on the undelayed ``test_clk`` with its
+functional inputs and clock-gate enables, so the ring stages pass ``ring_in`` to
 ``ring_out`` in two ``test_clk`` cycles and hold their data while the valid bit
 is low. The other functional outputs carry no defined values in test mode. A
 functional job must start from both resets after test mode ends.

@@ -26,7 +26,12 @@ module mxu_tb;
   logic         core_rst_n = 1'b0;
   logic         ctrl_rst_n = 1'b0;
   logic         test_mode  = 1'b0;
-  logic         scan_en    = 1'b0;
+
+  // scan_en is high from power-up, which test_mode low makes harmless. A scan
+  // enable retiming flop behind a delay tap that never toggles then holds the
+  // 1 that it took as the delay line settled, and its group gets no clock in
+  // test mode.
+  logic         scan_en    = 1'b1;
   logic [15:0]  scan_in    = 16'd0;
   wire  [15:0]  scan_out;
 
@@ -184,6 +189,11 @@ module mxu_tb;
       scan_in     = scan_random[15:0];
     end
   end
+
+  task automatic start_scan_noise();
+    test_clock_running = 1'b1;
+    scan_noise         = 1'b1;
+  endtask
 
   task automatic core_cycles(input int count);
     repeat (count) @(negedge core_clk);
@@ -383,6 +393,13 @@ module mxu_tb;
       fail($sformatf("s_axis_tready high %0d cycles after the last beat of the started jobs",
                      source_idle_cycles));
   end
+
+  // Drops the beats of a job that test mode cut
+  task automatic drop_source();
+    source_sent    = source_total;
+    source_limit   = source_total;
+    source_offered = 1'b0;
+  endtask
 
   task automatic push_beat(input logic [63:0] data, input bit last);
     if (source_total >= MAX_BEATS) begin
@@ -1651,6 +1668,8 @@ module mxu_tb;
 
     error_addresses = '{REG_ID, REG_STATUS, REG_TILES_DONE, 8'h20, 8'h40, 8'hFC, 8'h09, 8'h06, 8'h0E};
 
+    // The test clock runs and scan_en toggles through every job of the run
+    start_scan_noise();
     ring_valid_percent = 50;
     response_ready_percent = 60;
 
@@ -1814,6 +1833,7 @@ module mxu_tb;
     logic [31:0] events;
     longint      deadline;
 
+    start_scan_noise();
     ring_valid_percent = 50;
 
     // A tile of 2^b + 1 chunks does not end after its first chunk
@@ -1951,9 +1971,16 @@ module mxu_tb;
 
     // With test_mode low the test clock and scan inputs have no effect
     ring_valid_percent = 50;
-    test_clock_running = 1'b1;
-    scan_noise         = 1'b1;
+    start_scan_noise();
     run_job(1'b0, 1, 1, FILL_SPARSE);
+
+    // Test mode cuts a job while its first chunk computes and its second
+    // loads, so every macro has requests pending through the shift.
+    build_results = 1'b0;
+    queue_job(1'b0, 2, 1, FILL_WORKLOAD);
+    build_results = 1'b1;
+    start_job(1'b0, 2, 1);
+    wait (source_sent >= job_source_start + LOAD_BEATS + 64);
     scan_noise = 1'b0;
     @(posedge test_clk);
     #1.0;
@@ -1992,6 +2019,8 @@ module mxu_tb;
 
     core_rst_n = 1'b0;
     ctrl_rst_n = 1'b0;
+    drop_source();
+    drop_expected(expected_total);
     ring_enabled = 1'b1;
     ring_valid_percent = 50;
     ctrl_cycles(12);
