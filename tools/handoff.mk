@@ -5,6 +5,11 @@
 
 HANDOFF_THREADS    ?= 1
 
+# laypnr times the inputs of a gate that carry one signal as switching
+# together, and OpenSTA, which signs off, one at a time. Left so, the models
+# read up to 13 ps apart from flat timing at such inputs.
+HANDOFF_TIMER      := set_joint_inputs 0
+
 # -----------------------------------------------------------------------------
 # Flow settings
 # -----------------------------------------------------------------------------
@@ -25,7 +30,7 @@ endef
 
 # A script in a layout session with the settings in the environment: $(1)
 # script, $(2) log, $(3) more variables for the script.
-handoff_layout      = . $(HANDOFF_SETTINGS) && $(3) \
+handoff_layout      = . $(HANDOFF_SETTINGS) && $(3) HANDOFF_TIMER="$(HANDOFF_TIMER)" \
                         $(LAYPNR) -exit -no_init -threads $(HANDOFF_THREADS) $(1) > $(2) 2>&1 \
                         || (tail -20 $(2); false)
 
@@ -39,3 +44,25 @@ handoff_openroad    = . $(HANDOFF_SETTINGS) && $(3) \
 handoff_sta         = . $(HANDOFF_SETTINGS) && $(3) \
                         sta -no_splash -no_init -exit $(1) > $(2) 2>&1 \
                         || (tail -20 $(2); false)
+
+# -----------------------------------------------------------------------------
+# Model check
+# -----------------------------------------------------------------------------
+
+# One session of scripts/model_check.tcl: $(1) step (flat or model), $(2) mode
+# and corner (func_SS), $(3) model for the model step. The flat timing runs
+# in laypnr, because OpenSTA leaves the registers behind a clock gate whose
+# test enable is held untimed, which drops most scan paths in shift. The
+# model is read by OpenSTA, as a parent is likely to read it.
+model_check_tool    = $(if $(filter flat,$(1)),HANDOFF_TIMER="$(HANDOFF_TIMER)" $(LAYPNR) -exit -no_init -threads 1,\
+                        sta -no_splash -no_init -exit)
+
+model_check_command = . $(HANDOFF_SETTINGS) && MODEL_CHECK_STEP=$(1) MODEL_CHECK_LABEL="$(subst _, ,$(2))" \
+                        MODEL_CHECK_OUTPUT=$(MODEL_CHECK_DIR)/$(2) \
+                        MODEL_CHECK_TOLERANCE=$(MODEL_CHECK_TOLERANCE) \
+                        MODEL_CHECK_LIBS=$(HANDOFF_LIBS_$(call handoff_corner,$(2))) \
+                        MODEL_CHECK_NETLIST=$(HANDOFF_DIR)/mxu.v \
+                        MODEL_CHECK_SPEF=$(HANDOFF_DIR)/mxu_$(call handoff_corner,$(2)).spef \
+                        MODEL_CHECK_SDC=constraints/mxu_$(firstword $(subst _, ,$(2))).sdc \
+                        MODEL_CHECK_MODEL=$(3) \
+                        $(call model_check_tool,$(1)) scripts/model_check.tcl
