@@ -417,51 +417,75 @@ FORCE:
 # Hand-off
 # -----------------------------------------------------------------------------
 
-# Views of the routed layout for chip integration, written to build/handoff
-# and read back at the end. Timing models cover the functional and shift
-# modes at each corner.
-HANDOFF_DIR        := $(BUILD)/handoff
+# Views of the routed layout for chip integration, written to build/handoff,
+# held to flat timing and read back at the end. The views are taken from the
+# layout as it stands and never rebuild it, since only the signed-off layout
+# is handed off. Another layout, folder or sign-off run is named on the
+# command line (HANDOFF_RESULTS or FLOW_RESULTS, HANDOFF_DIR, IR_DIR_func,
+# IR_DIR_shift). make -j 4 handoff runs four sessions side by side.
+HANDOFF_DIR        ?= $(BUILD)/handoff
+HANDOFF_RESULTS    ?= $(FLOW_RESULTS)
 HANDOFF_SETTINGS   := $(HANDOFF_DIR)/flow_settings.sh
-HANDOFF_DATABASE   := $(FLOW_RESULTS)/6_final.odb
+HANDOFF_DATABASE   := $(HANDOFF_RESULTS)/6_final.odb
+HANDOFF_DEF        := $(HANDOFF_RESULTS)/6_final.def
+HANDOFF_GDS        := $(HANDOFF_RESULTS)/6_final.gds
+HANDOFF_NETLIST    := $(HANDOFF_RESULTS)/6_final.v
+HANDOFF_CHAINS     := $(HANDOFF_RESULTS)/mxu_scan_chains.txt
+HANDOFF_STAMP      := $(HANDOFF_DIR)/layout.sha256
 HANDOFF_CORNERS    := SS TT FF
-HANDOFF_MODES      := func shift
-HANDOFF_SDC_MODES  := func shift capture
+HANDOFF_MODES      := func shift capture
 HANDOFF_VIEW_SDC   := $(HANDOFF_DIR)/view_sdc
 
 HANDOFF_LIBS_SS    := "$$WC_NLDM_LIB_FILES $$ADDITIONAL_LIBS"
 HANDOFF_LIBS_TT    := "$$TC_NLDM_LIB_FILES $$ADDITIONAL_LIBS"
 HANDOFF_LIBS_FF    := "$$BC_NLDM_LIB_FILES $$ADDITIONAL_LIBS"
 
+HANDOFF_RUNS       := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_SPEFS      := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/mxu_$(corner).spef)
-HANDOFF_MODELS     := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/mxu_$(mode)_$(corner).lib))
-HANDOFF_SDCS       := $(foreach mode,$(HANDOFF_SDC_MODES),$(HANDOFF_DIR)/mxu_$(mode).sdc)
+HANDOFF_MODELS     := $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_DIR)/mxu_$(run).lib)
+HANDOFF_SDCS       := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/mxu_$(mode).sdc)
 HANDOFF_FILES      := $(addprefix $(HANDOFF_DIR)/,mxu.gds mxu.lef mxu.v mxu_pins.csv mxu_scan_chains.txt) \
                       $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_MODELS)
 
-.PHONY: handoff ir-maps
+.PHONY: handoff model-check ir-maps handoff-cases case-model_missing_arc case-handoff_pin_layer \
+        case-handoff_chain_length case-handoff_spef_net case-handoff_drop_layout
 
 include tools/handoff.mk
 
 handoff: $(HANDOFF_DIR)/read_back.log
 
+# The stamp holds the hashes of the layout files and is rewritten only when
+# they change, so the views follow the layout without the flow's own rules.
+$(HANDOFF_STAMP): FORCE
+	mkdir -p $(dir $@)
+	sha256sum $(HANDOFF_DATABASE) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_CHAINS) > $@.new \
+	    || { echo "the routed layout in $(HANDOFF_RESULTS) is incomplete"; false; }
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
+
 $(HANDOFF_SETTINGS): $(FLOW_CONFIG)
 	$(call handoff_settings,$@)
 
-$(HANDOFF_DIR)/mxu.gds: $(FLOW_RESULTS)/6_final.gds
-	cp $< $@
+# Hand-off views
 
-$(HANDOFF_DIR)/mxu.v: $(FLOW_RESULTS)/6_final.v
-	cp $< $@
+$(HANDOFF_DIR)/mxu.gds: $(HANDOFF_STAMP)
+	cp $(HANDOFF_GDS) $@
 
-$(HANDOFF_DIR)/mxu.lef $(HANDOFF_DIR)/mxu_pins.csv $(HANDOFF_DIR)/mxu_scan_chains.txt &: $(HANDOFF_DATABASE) \
-        $(FLOW_RESULTS)/mxu_scan_chains.txt flow/handoff_abstract.tcl $(HANDOFF_SETTINGS)
+$(HANDOFF_DIR)/mxu.v: $(HANDOFF_STAMP)
+	cp $(HANDOFF_NETLIST) $@
+
+# The chain description is checked against the database as it is written,
+# so a fault leaves none of the three files behind.
+$(HANDOFF_DIR)/mxu.lef $(HANDOFF_DIR)/mxu_pins.csv $(HANDOFF_DIR)/mxu_scan_chains.txt &: $(HANDOFF_STAMP) \
+        flow/handoff_abstract.tcl flow/handoff_scan.tcl $(HANDOFF_SETTINGS)
 	$(call handoff_layout,flow/handoff_abstract.tcl,$(HANDOFF_DIR)/abstract.log,HANDOFF_DATABASE=$(HANDOFF_DATABASE) \
 	    HANDOFF_LEF=$(HANDOFF_DIR)/mxu.lef HANDOFF_PINS=$(HANDOFF_DIR)/mxu_pins.csv \
-	    HANDOFF_CHAINS_IN=$(FLOW_RESULTS)/mxu_scan_chains.txt HANDOFF_CHAINS=$(HANDOFF_DIR)/mxu_scan_chains.txt)
-	grep -E "^(Pins|Chains)" $(HANDOFF_DIR)/abstract.log
+	    HANDOFF_CHAINS_IN=$(HANDOFF_CHAINS) HANDOFF_CHAINS=$(HANDOFF_DIR)/mxu_scan_chains.txt) \
+	    || { rm -f $(HANDOFF_DIR)/mxu.lef $(HANDOFF_DIR)/mxu_pins.csv $(HANDOFF_DIR)/mxu_scan_chains.txt; false; }
+	grep -E "^(Pins|Chains|Retiming)" $(HANDOFF_DIR)/abstract.log
 
-$(HANDOFF_DIR)/mxu_TT.spef: $(FLOW_RESULTS)/6_final.def flow/handoff_extract.tcl $(HANDOFF_SETTINGS)
-	$(call handoff_openroad,flow/handoff_extract.tcl,$(HANDOFF_DIR)/extract.log,HANDOFF_DEF=$< HANDOFF_SPEF=$@)
+$(HANDOFF_DIR)/mxu_TT.spef: $(HANDOFF_STAMP) flow/handoff_extract.tcl $(HANDOFF_SETTINGS)
+	$(call handoff_openroad,flow/handoff_extract.tcl,$(HANDOFF_DIR)/extract.log,HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_SPEF=$@)
 
 # The extraction rules of the kit hold one model, so every corner takes the
 # same parasitics.
@@ -477,35 +501,28 @@ $(HANDOFF_VIEW_SDC)/%.sdc: constraints/%.sdc
 
 handoff_corner      = $(lastword $(subst _, ,$(1)))
 
-$(HANDOFF_DIR)/mxu_%.lib: $(HANDOFF_DATABASE) $(HANDOFF_SPEFS) $(patsubst constraints/%,$(HANDOFF_VIEW_SDC)/%,$(wildcard constraints/*.sdc)) \
+# Each model is written in a session of its own at one corner. Ports that the
+# mode leaves untimed lose their arcs, and an input bounded by a max delay
+# without clock latency keeps a setup without the clock insertion.
+$(HANDOFF_DIR)/mxu_%.lib: $(HANDOFF_STAMP) $(HANDOFF_SPEFS) $(patsubst constraints/%,$(HANDOFF_VIEW_SDC)/%,$(wildcard constraints/*.sdc)) \
         flow/handoff_timing.tcl $(HANDOFF_SETTINGS)
 	$(call handoff_layout,flow/handoff_timing.tcl,$(HANDOFF_DIR)/mxu_$*.lib.log,HANDOFF_DATABASE=$(HANDOFF_DATABASE) \
 	    HANDOFF_LIBS=$(HANDOFF_LIBS_$(call handoff_corner,$*)) HANDOFF_SPEF=$(HANDOFF_DIR)/mxu_$(call handoff_corner,$*).spef \
 	    HANDOFF_SDC=$(HANDOFF_VIEW_SDC)/mxu_$(firstword $(subst _, ,$*)).sdc HANDOFF_LIBERTY=$@)
+	grep -E "^Model (exceptions|bound)" $(HANDOFF_DIR)/mxu_$*.lib.log | sed "s/^/mxu_$*: /"
 
 # The constraints are written at the typical corner. The reference pins of the
 # port delays are chosen at the corner of the session, so the slow and fast
 # sign-off sessions can name others.
-$(HANDOFF_DIR)/mxu_%.sdc: constraints/mxu_%.sdc constraints/mxu_test.sdc $(HANDOFF_DATABASE) $(HANDOFF_DIR)/mxu_TT.spef \
+$(HANDOFF_DIR)/mxu_%.sdc: constraints/mxu_%.sdc constraints/mxu_test.sdc $(HANDOFF_STAMP) $(HANDOFF_DIR)/mxu_TT.spef \
         flow/handoff_timing.tcl $(HANDOFF_SETTINGS)
 	$(call handoff_layout,flow/handoff_timing.tcl,$(HANDOFF_DIR)/mxu_$*.sdc.log,HANDOFF_DATABASE=$(HANDOFF_DATABASE) \
 	    HANDOFF_LIBS=$(HANDOFF_LIBS_TT) HANDOFF_SPEF=$(HANDOFF_DIR)/mxu_TT.spef HANDOFF_SDC=$< HANDOFF_SDC_OUT=$@)
 
-$(HANDOFF_DIR)/read_back.log: $(HANDOFF_FILES) flow/handoff_read_lef.tcl flow/handoff_read_views.tcl
-	for file in $(HANDOFF_FILES); do test -s $$file || { echo "$$file is empty"; exit 1; }; done
-	$(call handoff_openroad,flow/handoff_read_lef.tcl,$(HANDOFF_DIR)/read_lef.log,\
-	    HANDOFF_LEF=$(HANDOFF_DIR)/mxu.lef HANDOFF_PINS=$(HANDOFF_DIR)/mxu_pins.csv)
-	$(call handoff_sta,flow/handoff_read_views.tcl,$(HANDOFF_DIR)/read_views.log,HANDOFF_LIBS=$(HANDOFF_LIBS_TT) \
-	    HANDOFF_NETLIST=$(HANDOFF_DIR)/mxu.v HANDOFF_SPEF=$(HANDOFF_DIR)/mxu_TT.spef \
-	    HANDOFF_SDC=$(HANDOFF_DIR)/mxu_func.sdc HANDOFF_MODELS="$(HANDOFF_MODELS)")
-	grep -h -E "^(LEF|Liberty|worst slack|Found)" \
-	    $(HANDOFF_DIR)/read_lef.log $(HANDOFF_DIR)/read_views.log > $@
-	ls -l $(HANDOFF_FILES) >> $@
-	cat $@
-
-# Drop maps of both workloads. Each comes from the sign-off drop files where a
-# sign-off run has written them, else from an estimate of the routed layout,
-# and is then titled as one.
+# Drop maps of both workloads. Each comes from the sign-off drop files where
+# a sign-off run of this layout has written them, else from an estimate of the
+# routed layout, and is then titled as one. The hand-off takes sign-off maps
+# only.
 IR_DIR_func        ?= $(BUILD)/signoff/mxu/ir
 IR_DIR_shift       ?= $(BUILD)/signoff/mxu-shift/ir
 IR_SDC_func        := constraints/mxu_func.sdc
@@ -516,6 +533,9 @@ IR_TITLE_func      := functional six-pass
 IR_TITLE_shift     := scan shift
 IR_MAP_DIR         := $(HANDOFF_DIR)/ir
 IR_SUPPLY          := 0.70
+IR_WORKLOADS       := func shift
+IR_MAPS            := $(foreach workload,$(IR_WORKLOADS),$(foreach net,VDD VSS,$(IR_MAP_DIR)/mxu_$(workload)_$(net).txt))
+IR_DROP_FILES      := $(wildcard $(foreach workload,$(IR_WORKLOADS),$(addprefix $(IR_DIR_$(workload))/,VDD.voltage.csv VSS.voltage.csv)))
 
 # Toggles per period of the mode's fastest clock in the estimate. The
 # six-pass datapath takes new operands every core_clk cycle, and while
@@ -526,25 +546,131 @@ IR_ACTIVITY_shift  := 0.5
 ir_source           = $(if $(wildcard $(IR_DIR_$(1))/VDD.voltage.csv),$(IR_DIR_$(1)),$(IR_MAP_DIR)/estimate_$(1))
 ir_estimated        = $(filter $(IR_MAP_DIR)/%,$(call ir_source,$(1)))
 
-# One map and its figure: $(1) workload, $(2) net.
+# One map and its figure: $(1) workload, $(2) net. Sign-off drop files must
+# come from a run whose report names this layout's DEF.
 ir_map              = python3 -B scripts/ir_map.py --voltages $(call ir_source,$(1))/$(2).voltage.csv --net $(2) \
                         --nominal $(if $(filter VSS,$(2)),0,$(IR_SUPPLY)) --supply $(IR_SUPPLY) \
-                        --limits signoff/mxu.limits.toml --netlist $(FLOW_RESULTS)/6_final.v --def $(FLOW_RESULTS)/6_final.def \
-                        --workload "$(IR_TITLE_$(1))" $(if $(call ir_estimated,$(1)),--estimate) \
+                        --limits signoff/mxu.limits.toml --netlist $(HANDOFF_NETLIST) --def $(HANDOFF_DEF) \
+                        --workload "$(IR_TITLE_$(1))" \
+                        $(if $(call ir_estimated,$(1)),--estimate,--signoff-report $(IR_DIR_$(1))/../report.json) \
                         --output $(IR_MAP_DIR)/mxu_$(1)_$(2).png > $(IR_MAP_DIR)/mxu_$(1)_$(2).txt \
                         && cat $(IR_MAP_DIR)/mxu_$(1)_$(2).txt
 
-ir-maps: ir-map-func ir-map-shift
+ir-maps: $(IR_MAPS)
 
-ir-map-%: $(HANDOFF_DATABASE) $(HANDOFF_DIR)/mxu_TT.spef $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.def \
+$(IR_MAP_DIR)/mxu_%_VDD.txt $(IR_MAP_DIR)/mxu_%_VSS.txt: $(HANDOFF_STAMP) $(IR_DROP_FILES) $(HANDOFF_DIR)/mxu_TT.spef \
         flow/handoff_ir.tcl scripts/ir_map.py $(HANDOFF_SETTINGS)
 	mkdir -p $(IR_MAP_DIR)
 	$(if $(call ir_estimated,$*),$(call handoff_layout,flow/handoff_ir.tcl,$(IR_MAP_DIR)/estimate_$*.log,\
 	    MXU_FLOW=$(CURDIR)/flow HANDOFF_LIBS=$(HANDOFF_LIBS_TT) HANDOFF_DATABASE=$(HANDOFF_DATABASE) \
 	    HANDOFF_SPEF=$(HANDOFF_DIR)/mxu_TT.spef IR_SDC=$(IR_SDC_$*) IR_CONFIG=$(IR_CONFIG_$*) \
 	    IR_ACTIVITY=$(IR_ACTIVITY_$*) IR_SUPPLY=$(IR_SUPPLY) IR_OUTPUT=$(call ir_source,$*)))
-	$(call ir_map,$*,VDD)
-	$(call ir_map,$*,VSS)
+	$(call ir_map,$*,VDD) || { rm -f $(IR_MAP_DIR)/mxu_$*_VDD.txt; false; }
+	$(call ir_map,$*,VSS) || { rm -f $(IR_MAP_DIR)/mxu_$*_VSS.txt; false; }
+
+# Each model is timed in a wrapper with the port constraints of its mode and
+# compared with the flat timing of the layout at the same corner (netlist,
+# parasitics and the mode's constraints). A port whose setup or hold slack
+# differs by more than the tolerance fails the check. Every run is finished
+# before the verdict, so that all differences are listed.
+MODEL_CHECK_DIR        := $(HANDOFF_DIR)/model_check
+MODEL_CHECK_TOLERANCE  ?= 5
+
+model-check: $(MODEL_CHECK_DIR)/summary.log
+
+.SECONDARY: $(foreach run,$(HANDOFF_RUNS),$(MODEL_CHECK_DIR)/$(run).flat.csv)
+
+$(MODEL_CHECK_DIR)/%.flat.csv: $(HANDOFF_DIR)/mxu.v $(HANDOFF_SPEFS) $(wildcard constraints/*.sdc) \
+        scripts/model_check.tcl $(HANDOFF_SETTINGS)
+	mkdir -p $(dir $@)
+	$(call model_check_command,flat,$*) > $(MODEL_CHECK_DIR)/$*.flat.log 2>&1 \
+	    || { tail -20 $(MODEL_CHECK_DIR)/$*.flat.log; rm -f $@; false; }
+
+$(MODEL_CHECK_DIR)/%.log: $(MODEL_CHECK_DIR)/%.flat.csv $(HANDOFF_DIR)/mxu_%.lib scripts/model_check.tcl
+	$(call model_check_command,model,$*,$(HANDOFF_DIR)/mxu_$*.lib) > $@ 2>&1 || true
+
+$(MODEL_CHECK_DIR)/summary.log: $(foreach run,$(HANDOFF_RUNS),$(MODEL_CHECK_DIR)/$(run).log)
+	grep -h -E "^(DIFF|Model check)" $^ > $@.part || true
+	grep -h "^Model check" $@.part
+	grep -h "^DIFF" $@.part | head -20
+	for log in $^; do \
+	  grep -q "^MODEL CHECK PASS" $$log || { echo "$$log: no pass"; tail -3 $$log; mv $$log $${log%.log}.failed; status=1; }; \
+	done; exit $${status:-0}
+	mv $@.part $@
+
+# The model check must fail on a model with one arc taken out.
+HANDOFF_CASE_DIR       := $(HANDOFF_DIR)/cases
+MODEL_CASE             := $(HANDOFF_CASE_DIR)/mxu_func_SS.lib
+
+case-model_missing_arc: $(MODEL_CHECK_DIR)/func_SS.flat.csv $(HANDOFF_DIR)/mxu_func_SS.lib
+	mkdir -p $(HANDOFF_CASE_DIR)
+	awk -f tests/cases/model_missing_arc.awk $(HANDOFF_DIR)/mxu_func_SS.lib > $(MODEL_CASE)
+	$(call expect_failure,$(call model_check_command,model,func_SS,$(MODEL_CASE)),$(HANDOFF_CASE_DIR)/model_missing_arc.log,^DIFF s_axis_tvalid )
+
+# Every view is read into a fresh session: the abstract against the pin order,
+# the chain description against the database, and the netlist, parasitics and
+# constraints of each mode at the typical corner with the models of the mode.
+# A read-back log is kept only when its check passes.
+$(HANDOFF_DIR)/read_lef.log: $(HANDOFF_DIR)/mxu.lef $(HANDOFF_DIR)/mxu_pins.csv flow/handoff_read_lef.tcl
+	$(call handoff_openroad,flow/handoff_read_lef.tcl,$@.part,HANDOFF_LEF=$(HANDOFF_DIR)/mxu.lef HANDOFF_PINS=$(HANDOFF_DIR)/mxu_pins.csv)
+	mv $@.part $@
+
+$(HANDOFF_DIR)/read_chains.log: $(HANDOFF_DIR)/mxu_scan_chains.txt flow/handoff_read_chains.tcl flow/handoff_scan.tcl
+	$(call handoff_layout,flow/handoff_read_chains.tcl,$@.part,HANDOFF_DATABASE=$(HANDOFF_DATABASE) \
+	    HANDOFF_CHAINS=$(HANDOFF_DIR)/mxu_scan_chains.txt)
+	mv $@.part $@
+
+$(HANDOFF_DIR)/read_views_%.log: $(HANDOFF_DIR)/mxu.v $(HANDOFF_DIR)/mxu_TT.spef $(HANDOFF_DIR)/mxu_%.sdc \
+        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/mxu_%_$(corner).lib) flow/handoff_read_views.tcl
+	$(call handoff_sta,flow/handoff_read_views.tcl,$@.part,HANDOFF_MODE=$* HANDOFF_LIBS=$(HANDOFF_LIBS_TT) \
+	    HANDOFF_NETLIST=$(HANDOFF_DIR)/mxu.v HANDOFF_SPEF=$(HANDOFF_DIR)/mxu_TT.spef HANDOFF_SDC=$(HANDOFF_DIR)/mxu_$*.sdc \
+	    HANDOFF_MODELS="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/mxu_$*_$(corner).lib)")
+	mv $@.part $@
+
+HANDOFF_READ_LOGS  := $(addprefix $(HANDOFF_DIR)/,read_lef.log read_chains.log $(HANDOFF_MODES:%=read_views_%.log))
+
+# Each read-back must fail on a copy of its view with one fault put in.
+case-handoff_pin_layer: $(HANDOFF_DIR)/mxu.lef $(HANDOFF_DIR)/mxu_pins.csv
+	mkdir -p $(HANDOFF_CASE_DIR)
+	sed -f tests/cases/handoff_pin_layer.sed $(HANDOFF_DIR)/mxu_pins.csv > $(HANDOFF_CASE_DIR)/mxu_pins.csv
+	$(call expect_failure,$(call handoff_openroad,flow/handoff_read_lef.tcl,$(HANDOFF_CASE_DIR)/handoff_pin_layer.log,HANDOFF_LEF=$(HANDOFF_DIR)/mxu.lef HANDOFF_PINS=$(HANDOFF_CASE_DIR)/mxu_pins.csv),$(HANDOFF_CASE_DIR)/handoff_pin_layer.out,^FAIL ring_in_data)
+
+case-handoff_chain_length: $(HANDOFF_DIR)/mxu_scan_chains.txt
+	mkdir -p $(HANDOFF_CASE_DIR)
+	sed -f tests/cases/handoff_chain_length.sed $(HANDOFF_DIR)/mxu_scan_chains.txt > $(HANDOFF_CASE_DIR)/mxu_scan_chains.txt
+	$(call expect_failure,$(call handoff_layout,flow/handoff_read_chains.tcl,$(HANDOFF_CASE_DIR)/handoff_chain_length.log,HANDOFF_DATABASE=$(HANDOFF_DATABASE) HANDOFF_CHAINS=$(HANDOFF_CASE_DIR)/mxu_scan_chains.txt),$(HANDOFF_CASE_DIR)/handoff_chain_length.out,^FAIL chain 5)
+
+case-handoff_spef_net: $(HANDOFF_DIR)/mxu.v $(HANDOFF_DIR)/mxu_TT.spef
+	mkdir -p $(HANDOFF_CASE_DIR)
+	sed -f tests/cases/handoff_spef_net.sed $(HANDOFF_DIR)/mxu_TT.spef > $(HANDOFF_CASE_DIR)/mxu_TT.spef
+	$(call expect_failure,$(call handoff_sta,flow/handoff_read_views.tcl,$(HANDOFF_CASE_DIR)/handoff_spef_net.log,HANDOFF_MODE=func HANDOFF_LIBS=$(HANDOFF_LIBS_TT) HANDOFF_NETLIST=$(HANDOFF_DIR)/mxu.v HANDOFF_SPEF=$(HANDOFF_CASE_DIR)/mxu_TT.spef),$(HANDOFF_CASE_DIR)/handoff_spef_net.out,no parasitics)
+	rm -f $(HANDOFF_CASE_DIR)/mxu_TT.spef
+
+case-handoff_drop_layout: $(HANDOFF_STAMP)
+	mkdir -p $(HANDOFF_CASE_DIR)
+	sed -f tests/cases/handoff_drop_layout.sed $(IR_DIR_func)/../report.json > $(HANDOFF_CASE_DIR)/report.json
+	$(call expect_failure,python3 -B scripts/ir_map.py --voltages $(IR_DIR_func)/VDD.voltage.csv --net VDD \
+	    --nominal $(IR_SUPPLY) --supply $(IR_SUPPLY) --limits signoff/mxu.limits.toml --def $(HANDOFF_DEF) \
+	    --workload "$(IR_TITLE_func)" --signoff-report $(HANDOFF_CASE_DIR)/report.json \
+	    --output $(HANDOFF_CASE_DIR)/drop_layout.png,$(HANDOFF_CASE_DIR)/handoff_drop_layout.log,another layout)
+
+HANDOFF_CASES      := case-model_missing_arc case-handoff_pin_layer case-handoff_chain_length case-handoff_spef_net \
+                      case-handoff_drop_layout
+
+handoff-cases: $(HANDOFF_CASES)
+
+# The record of the hand-off: read-back figures, model check, drop maps and
+# files. A drop map that is only an estimate fails it.
+$(HANDOFF_DIR)/read_back.log: $(HANDOFF_FILES) $(HANDOFF_READ_LOGS) $(MODEL_CHECK_DIR)/summary.log $(IR_MAPS) \
+        handoff-cases
+	for file in $(HANDOFF_FILES); do test -s $$file || { echo "$$file is empty"; exit 1; }; done
+	grep -h -E "^(LEF|Chains|Parasitics|Timing|Liberty)" $(HANDOFF_READ_LOGS) > $@.part
+	grep -h -E "^Model check" $(MODEL_CHECK_DIR)/summary.log >> $@.part
+	cat $(IR_MAPS) >> $@.part
+	! grep -l "estimate" $(IR_MAPS)
+	ls -l $(HANDOFF_FILES) $(IR_MAPS:.txt=.png) >> $@.part
+	mv $@.part $@
+	cat $@
 
 case-constraint_unmatched: $(FLOW_RESULTS)/3_place.odb
 	mkdir -p $(CASE_DIR)

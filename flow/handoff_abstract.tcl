@@ -71,63 +71,7 @@ puts "Pins: [llength $rows] ([join [lmap {edge count} $pins_on_edge {format "%s 
 # Scan chains
 # -----------------------------------------------------------------------------
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
-# The only connected input of a buffer or inverter, else NULL
-proc single_input {inst} {
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend inputs [$iterm getNet]
-    }
-  }
-  return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}]
-}
-
-# Walks back from a net through single-input cells, such as hold and port
-# buffers, to the first driver that passes the test.
-proc trace_back {net test} {
-  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
-    set driver [driver_of $net]
-    if {$driver eq "NULL" || [$test $driver]} {
-      return $driver
-    }
-    set net [single_input $driver]
-  }
-  return NULL
-}
-
-# The same, up to a port, whose name is returned
-proc source_port {net} {
-  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
-    set ports [$net getBTerms]
-    if {[llength $ports]} {
-      return [[lindex $ports 0] getName]
-    }
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set net [single_input $driver]
-  }
-  return ""
-}
-
-proc is_port_gate {inst} {
-  return [string match scan_*_gate_* [$inst getName]]
-}
-
-proc is_storage {inst} {
-  set master [[$inst getMaster] getName]
-  return [expr {[string match SDFH* $master] || [string match DLL* $master]}]
-}
+source [file join [file dirname [info script]] handoff_scan.tcl]
 
 # The chain file lists each flop and lockup latch in shift order.
 set members [dict create]
@@ -187,8 +131,45 @@ foreach chain [lsort -integer [dict keys $members]] {
   puts $stream [format "%-6d %-7d %-13s %-14s %-8s %s" $chain [llength $flops] $head_port $tail_port \
     [join $groups ,] [expr {[llength $latches] ? [join $latches ,] : "none"}]]
 }
-close $stream
 puts "Chains: [dict size $members], faults: $faults"
+
+# -----------------------------------------------------------------------------
+# Scan enable retiming
+# -----------------------------------------------------------------------------
+
+set group_flops [dict create]
+dict for {chain chain_members} $members {
+  foreach member $chain_members {
+    lassign $member name group
+    if {![string match scan_lockup_* $name]} {
+      dict incr group_flops $group
+    }
+  }
+}
+
+set retiming [retiming_flops $block]
+
+puts $stream ""
+puts $stream [format "%-6s %-11s %-14s %-40s %-6s %s" group scan_flops enabled_flops retiming_flop clock edge]
+foreach group [lsort -integer [dict keys $group_flops]] {
+  if {![dict exists $retiming $group]} {
+    puts "Group $group: no scan enable retiming flop"
+    incr faults
+    continue
+  }
+  set inst  [dict get $retiming $group]
+  lassign [retiming_figures $inst] edge tap enabled
+  set flops [dict get $group_flops $group]
+  if {$tap ne $group || $edge ne "falling" || $enabled != $flops} {
+    puts "Group $group: [$inst getName] takes tap $tap on the $edge edge and enables $enabled of $flops scan flops"
+    incr faults
+  }
+  puts $stream [format "%-6s %-11d %-14d %-40s %-6s %s" $group $flops $enabled \
+    [string map {\\ ""} [$inst getName]] "tap $tap" $edge]
+}
+close $stream
+
+puts "Retiming: [dict size $retiming] groups, faults: $faults"
 if {$faults} {
   exit 1
 }

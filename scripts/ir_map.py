@@ -6,6 +6,8 @@
 
 import argparse
 import csv
+import hashlib
+import json
 import re
 import struct
 import sys
@@ -151,6 +153,18 @@ def read_voltages(path):
     return names, numpy.array(points)
 
 
+def check_layout(report_path, def_path):
+    with open(report_path) as stream:
+        inputs = json.load(stream).get("inputs", {})
+    recorded = [digest for name, digest in inputs.items() if name.endswith(".def")]
+    if len(recorded) != 1:
+        sys.exit(f"ir_map: {report_path} records {len(recorded)} DEF files, expected one")
+    with open(def_path, "rb") as stream:
+        digest = hashlib.file_digest(stream, "sha256").hexdigest()
+    if digest != recorded[0]:
+        sys.exit(f"ir_map: the sign-off run of {report_path} read another layout than {def_path}")
+
+
 # -----------------------------------------------------------------------------
 # Map
 # -----------------------------------------------------------------------------
@@ -166,10 +180,15 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the layout, for the die size")
     parser.add_argument("--workload", required=True, help="workload name for the title")
     parser.add_argument("--estimate", action="store_true", help="mark the map as an estimate")
+    parser.add_argument("--signoff-report", help="report.json of the sign-off run that wrote the voltages")
     parser.add_argument("--bin", type=float, default=1.0, help="bin size, um")
     parser.add_argument("--scale", type=int, default=5, help="pixels per bin")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
+
+    # Drop files of a sign-off run count only for the layout that the run read.
+    if arguments.signoff_report:
+        check_layout(arguments.signoff_report, arguments.def_file)
 
     with open(arguments.limits, "rb") as stream:
         limit_pct = tomllib.load(stream)["limits"]["ir_drop_pct"]
