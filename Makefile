@@ -136,20 +136,26 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb
 	$(call flow_step,do-4_cts)
 
 # Insertion delay and skew of each tree at the three corners, from the tree's
-# database or, with CLOCK_STAGE=6_final, from the extracted final layout.
+# database or, with CLOCK_STAGE=6_final, from the extracted final layout. It
+# fails where the trees are not even, a tree's skew is too wide, or a macro
+# is not clocked ahead of its group. Every corner runs even after a failure.
 CLOCK_STAGE        ?= 4_cts
 CLOCK_CORNERS      := SS TT FF
-CLOCK_REPORT_DIR   := $(BUILD)/backend/clock_$(CLOCK_STAGE)
+CLOCK_REPORT_DIR   ?= $(BUILD)/backend/clock_$(CLOCK_STAGE)
+CLOCK_DATABASE     ?= $(FLOW_RESULTS)/$(CLOCK_STAGE).odb
+CLOCK_SPEF         ?= $(if $(filter 6_final,$(CLOCK_STAGE)),$(FLOW_RESULTS)/6_final.spef)
 
-clock-report: $(FLOW_RESULTS)/$(CLOCK_STAGE).odb flow/clock_report.tcl
+clock-report: $(CLOCK_DATABASE) flow/clock_report.tcl
 	mkdir -p $(CLOCK_REPORT_DIR)
+	status=0; \
 	for corner in $(CLOCK_CORNERS); do \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CLOCK_CORNER=$$corner \
-	  CLOCK_DATABASE=$< CLOCK_SDC=$(FUNC_SDC) \
-	  $(if $(filter 6_final,$(CLOCK_STAGE)),CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef) \
-	      $(call layout_script,flow/clock_report.tcl,$(CLOCK_REPORT_DIR)/$$corner.log) || exit 1; \
+	  CLOCK_DATABASE=$(CLOCK_DATABASE) CLOCK_SDC=$(FUNC_SDC) $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) \
+	      $(call layout_script,flow/clock_report.tcl,$(CLOCK_REPORT_DIR)/$$corner.log) || status=1; \
 	  sed -n '/^Clock trees at/,/^$$/p' $(CLOCK_REPORT_DIR)/$$corner.log; \
-	done
+	  grep -E '^(PASS|FAIL) |^CLOCK TREES' $(CLOCK_REPORT_DIR)/$$corner.log; \
+	done; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Routing
@@ -249,9 +255,12 @@ signoff/mxu.offsets.toml: $(FLOW_RESULTS)/3_place.odb scripts/scan_offsets.py
 # One whole run at a time, the functional workload first, then the shift
 # workload's power and drop (all else in that variant equals the first run),
 # then the project's own checks. Every part runs even after a failure.
+# SIGNOFF_RECORD=1 writes the figures of the first run to runs/signoff.csv.
+SIGNOFF_RECORD     ?=
+
 signoff: $(FLOW_RESULTS)/6_final.gds signoff/mxu.sources.toml signoff/mxu.offsets.toml
 	status=0; \
-	signoff run signoff/mxu.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mxu || status=1; \
+	signoff run signoff/mxu.toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) --out $(BUILD)/signoff/mxu || status=1; \
 	signoff run signoff/mxu-shift.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mxu-shift || status=1; \
 	$(MAKE) checks LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	exit $$status
@@ -338,9 +347,9 @@ CASE_DIR            := $(CHECK_DIR)/cases
 
 include tools/checks.mk
 
-.PHONY: checks check-floorplan measure-delay-line scan-shift-sim reset-x-check check-cases FORCE
+.PHONY: checks check-floorplan measure-delay-line scan-shift-sim reset-x-check check-clock-trees check-cases FORCE
 
-checks: check-floorplan measure-delay-line scan-shift-sim reset-x-check
+checks: check-floorplan measure-delay-line scan-shift-sim reset-x-check check-clock-trees
 
 $(CHECK_SETTINGS_FILE): $(FLOW_CONFIG)
 	mkdir -p $(CHECK_DIR)
@@ -365,6 +374,11 @@ scan-shift-sim-%: $(SIM_NETLIST)
 	    --corner $* --measured $(DELAY_TABLE) --out $(CHECK_DIR)/scan_shift_$*
 	$(call bench_run,$(call scan_shift_command,$(CHECK_DIR)/scan_shift_$*),$(CHECK_DIR)/scan_shift_$*/sim.log,SCAN SHIFT)
 
+# The clock trees of the layout under check, with its parasitics where it
+# has them.
+check-clock-trees:
+	$(MAKE) clock-report CLOCK_DATABASE=$(LAYOUT_DB) CLOCK_SPEF=$(LAYOUT_SPEF) CLOCK_REPORT_DIR=$(CHECK_DIR)/clock_trees
+
 reset-x-check: $(SIM_NETLIST)
 	python3 -B scripts/sim_netlist.py $(SIM_NETLIST) $(CHECK_DIR)/reset_x/netlist.v
 	$(call bench_run,$(call reset_x_command,$(RTL_FILES)),$(CHECK_DIR)/reset_x/rtl.log,RESET X)
@@ -385,8 +399,13 @@ expect_failure       = if $(1) > $(2) 2>&1; then echo "$(2): passed, a failure w
 FLOORPLAN_CASES      := $(basename $(notdir $(wildcard tests/cases/floorplan_*.tcl)))
 CHAINS_CASES         := $(basename $(notdir $(wildcard tests/cases/chains_*.sed)))
 
+# The clock tree case needs a layout with its trees, so on a placed design,
+# as in continuous integration, it is not run, and neither is the clock check.
+CLOCK_CASES          := $(if $(filter %4_cts.odb %5_route.odb %6_final.odb,$(LAYOUT_DB)),clock_tree_delay)
+
 check-cases: $(addprefix case-,$(FLOORPLAN_CASES) $(CHAINS_CASES) delay_line_stage scan_shift_head_latch reset_x_skip_ctrl \
-             constraint_unmatched)
+             constraint_unmatched $(CLOCK_CASES))
+	$(if $(CLOCK_CASES),,@echo "clock_tree_delay: not run, $(notdir $(LAYOUT_DB)) has no clock tree")
 
 case-floorplan_%: $(CHECK_SETTINGS_FILE)
 	$(call check_edit,$(LAYOUT_DB),tests/cases/floorplan_$*.tcl,$(CASE_DIR)/floorplan_$*.odb)
@@ -400,6 +419,11 @@ case-chains_%: $(CHECK_SETTINGS_FILE)
 case-delay_line_stage: $(CHECK_SETTINGS_FILE)
 	$(call check_edit,$(LAYOUT_DB),tests/cases/delay_line_stage.tcl,$(CASE_DIR)/delay_line_stage.odb)
 	$(call expect_failure,$(call check_command,scripts/measure_delay_line.tcl,$(CASE_DIR)/delay_line_stage.odb),$(CASE_DIR)/delay_line_stage.log,^FAIL +tap 2)
+
+case-clock_tree_delay: $(CHECK_SETTINGS_FILE)
+	$(call check_edit,$(LAYOUT_DB),tests/cases/clock_tree_delay.tcl,$(CASE_DIR)/clock_tree_delay.odb)
+	$(call expect_failure,$(MAKE) --no-print-directory clock-report CLOCK_DATABASE=$(CASE_DIR)/clock_tree_delay.odb \
+	    CLOCK_SPEF=$(LAYOUT_SPEF) CLOCK_REPORT_DIR=$(CASE_DIR)/clock_tree_delay,$(CASE_DIR)/clock_tree_delay.log,^FAIL +insertion)
 
 case-scan_shift_head_latch: $(SIM_NETLIST)
 	python3 -B scripts/scan_shift_sim.py --chains $(SCAN_CHAINS) --netlist $(SIM_NETLIST) \

@@ -99,11 +99,72 @@ foreach clock {core_clk ctrl_clk} {
 
 puts [format "Clock trees at %s" $corner]
 puts [format "%-10s %-10s %6s %9s %9s %9s %8s" tree sinks count "min ps" "mean ps" "max ps" "skew ps"]
+set means [dict create]
+set skews [dict create]
 foreach key [lsort [dict keys $arrivals]] {
   set times [dict get $arrivals $key]
   set low  [tcl::mathfunc::min {*}$times]
   set high [tcl::mathfunc::max {*}$times]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  dict set means $key $mean
+  dict set skews $key [expr {$high - $low}]
   puts [format "%-10s %-10s %6d %9.1f %9.1f %9.1f %8.1f" {*}$key [llength $times] $low $mean $high [expr {$high - $low}]]
 }
+puts ""
+
+# -----------------------------------------------------------------------------
+# Limits
+# -----------------------------------------------------------------------------
+
+# The five register trees are evened out behind their muxes to within half
+# a buffer at SS, and the tree builder holds skew to 30 ps before routing.
+# The macros take their clock ahead of the registers of their group, which
+# helps the hold time of their inputs. Their hold itself is judged by the
+# sign-off timing.
+set balance_limit 15.0
+set skew_limit    40.0
+set lead_limit    0.0
+set failures 0
+
+proc judge {item passed figure} {
+  global failures corner
+  if {!$passed} {
+    incr failures
+  }
+  puts [format "%-4s  %-14s %s at %s" [expr {$passed ? "PASS" : "FAIL"}] $item $figure $corner]
+}
+
+set trees {control group_0 group_1 group_2 group_3}
+set register_means {}
+foreach tree $trees {
+  if {![dict exists $means "$tree registers"]} {
+    judge "tree $tree" 0 "no registers found"
+    continue
+  }
+  lappend register_means [dict get $means "$tree registers"]
+  set skew [dict get $skews "$tree registers"]
+  judge "skew $tree" [expr {$skew <= $skew_limit}] [format "%.1f ps, at most %.0f ps" $skew $skew_limit]
+}
+if {[llength $register_means] == [llength $trees]} {
+  set spread [expr {[tcl::mathfunc::max {*}$register_means] - [tcl::mathfunc::min {*}$register_means]}]
+  judge "insertion" [expr {$spread <= $balance_limit}] \
+    [format "tree means %s ps, %.1f ps apart, at most %.0f ps" \
+       [join [lmap mean $register_means {format %.1f $mean}] " "] $spread $balance_limit]
+}
+foreach tree {group_0 group_3} {
+  if {[dict exists $means "$tree macros"] && [dict exists $means "$tree registers"]} {
+    set lead [expr {[dict get $means "$tree registers"] - [dict get $means "$tree macros"]}]
+    judge "macros $tree" [expr {$lead >= $lead_limit}] \
+      [format "clocked %.1f ps ahead of the registers, at least %.0f ps" $lead $lead_limit]
+  } else {
+    judge "macros $tree" 0 "no macro clock found"
+  }
+}
+
 report_clock_skew -digits 1
+
+if {$failures > 0} {
+  puts "CLOCK TREES FAIL: $failures items at $corner"
+  exit 1
+}
+puts "CLOCK TREES PASS at $corner"
