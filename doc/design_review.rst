@@ -9,7 +9,9 @@ The architecture of Ajman-MXU was reviewed before design work began, against
 the requirements only. Every finding comes with a concrete case that fails.
 Each has been fixed in the architecture, and the fix stands in the Ajman-MXU
 specification and the Ajman-MXU interface. The changes made in the first round
-were reviewed again in a second round. No finding is open.
+were reviewed again in a second round, and the outline and power sections
+were reviewed a third time after the first signed-off layout. No finding is
+open.
 
 The entries under "Covered by" name testbench runs (workload, three_pass,
 special, alternate, backpressure, equal_operands, reset_core, reset_ctrl,
@@ -192,3 +194,66 @@ below.
        0x7F81 or 0xFF81. Inf times a marker is Inf, and every other product
        with a marker is zero. The case now gives exactly 2^-22.
      - model test ``test_tiny_times_large_six_pass``, special
+
+4 Revision after the first layout
+=================================
+
+The first signed-off layout came out at 41.3% starting utilization, with a
+bump pattern that had twice the bumps per rail of the chip's array. The
+outline and the power grid were revised, and the revision was reviewed
+against the budgets. Its cases are listed below. Runs are those of the run
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - Each rail on its own 50 um grid, with the two grids 25 um apart in
+       both axes, puts VDD and VSS bumps 35 um apart. That is a 35 um
+       array with twice the bumps per rail that the chip has, so the first
+       layout's drop of 1.40% rests on bumps that do not exist.
+     - high
+     - A 50 um array with VDD and VSS in a checkerboard, the die centre
+       midway between four bumps, four bumps per rail. The positions are a
+       requirement on the chip, and the array moved by 25 um is recorded
+       as a sensitivity only.
+     - ``ir-floorplan``, ``ir-floorplan-shifted``, sign-off IR in both
+       workloads (run 12)
+   * - R12
+     - At the measured 3,511 um2 of cells the 52% outline is about 179 um
+       wide, but 30 um between the accumulator pairs made the north band
+       201 um, so the outline kept 2.2:1 by falling to 41.3%. A gap of
+       8.25 um already gives a 303-row core and a 15,254 um2 die.
+     - high
+     - The gap is exactly 8.0 um, and the outline is fixed at 302 rows:
+       core 179.226 by 81.540 um, die 181.386 by 83.700 um (15,182 um2,
+       52.06%).
+     - ``check-floorplan`` (outline, utilization, pair gap), sign-off goal
+       on the die area (run 12)
+   * - R13
+     - 55.2 mW over four bumps per rail, with the worst cell 68 um from
+       its bump against 52 um, gives at least 2.8% by the plan's own
+       scaling. The sign-off adds the configured macro power to each
+       macro's own Liberty power, so the first layout counted 36.3 mW of
+       macros against an estimate of 17.2 mW.
+     - high
+     - Each macro is modelled at the larger of the estimate and its
+       Liberty power on the six-pass workload. The floorplan drop must be
+       at most 2.0% before routing.
+     - ``ir-floorplan`` (1.30%), sign-off power and IR in both workloads
+       (run 12), power model in the sign-off configuration
+   * - R14
+     - About 58% of the free area is filled below the packed band,
+       against 40% before, and the region under the accumulators, where
+       most test-mode hold buffers sat, halves.
+     - medium
+     - The outline was judged by a routed trial with the test-mode hold
+       repair before anything else was tuned, and the hold buffers were
+       classified and reduced at their cause.
+     - routed trial (run 6), hold buffer classes and fixes (runs 7 to 11)

@@ -10,8 +10,8 @@ Ajman-MXU integration notes
 1 Design
 ========
 
-Ajman-MXU is delivered as one flat hard block, ``mxu``, of 203.4 by 93.7 um in
-ASAP7. It runs on the tile clock core_clk at 800 MHz, carries two stages of
+Ajman-MXU is delivered as one flat hard block, ``mxu``, of 181.386 by 83.700 um
+(15,182 um2) in ASAP7, release 1.0. It runs on the tile clock core_clk at 800 MHz, carries two stages of
 the tile reduction ring from its west edge to its east edge, and takes its
 supply from the chip's bumps through an M8 and M9 mesh. The block contains ten
 SRAM macros and full scan on a staggered shift clock. Its ports and registers
@@ -27,18 +27,21 @@ are the vertical M9 straps of VDD and VSS over the whole die.
 2.1 Views
 ---------
 
-The views are written from the routed database into ``build/handoff``. They
-are listed below.
+The views are written from the routed database of the signed-off run into
+``build/handoff`` by ``make handoff``. None of them is kept in the repository.
+They are listed below.
 
 ============================== ===================================================================
 File                           Content
 ============================== ===================================================================
 ``mxu.gds``                    Layout of the block
-``mxu.lef``                    Abstract with pins and the supply straps. Every layer that the
-                               block uses is blocked over the whole die, so the parent reaches
-                               the pins from the die edge and never routes over the block
+``mxu.lef``                    Abstract with pins, the M9 supply straps as pins, and obstructions.
+                               Every layer that the block uses is blocked over the whole die, so
+                               the parent reaches the pins from the die edge and never routes
+                               over the block
 ``mxu_func_{SS,TT,FF}.lib``    Liberty timing models of the functional mode, one per corner
 ``mxu_shift_{SS,TT,FF}.lib``   Liberty timing models of the shift mode, one per corner
+``mxu_capture_{SS,TT,FF}.lib`` Liberty timing models of the capture mode, one per corner
 ``mxu.v``                      Netlist of the routed layout, scan chains included
 ``mxu_{SS,TT,FF}.spef``        Parasitics of the routed layout, one file per corner
 ``mxu_func.sdc``,              Constraints of each mode, written at TT with the port delays
@@ -46,16 +49,26 @@ File                           Content
 ``mxu_capture.sdc``
 ``mxu_pins.csv``               Pin order: port, direction, edge, layer and position, by edge
                                (south, east, north, west) and then by rising coordinate
-``mxu_scan_chains.txt``        Chain description: length, head and tail port, groups crossed
-                               and lockup latches of each chain
+``mxu_scan_chains.txt``        Chain description: length, head and tail port, groups crossed and
+                               lockup latches of each chain, and the scan enable retiming of each
+                               group (flop, tap, edge and the scan flops that it enables)
 ``ir/mxu_{func,shift}_``       Static IR drop maps of the functional six-pass workload and the
-``{VDD,VSS}.png``              scan shift workload, per rail, each with a text file holding its
-                               worst drop
+``{VDD,VSS}.png``              scan shift workload, per rail, from the sign-off drop files of the
+                               same layout, each with a text file holding its worst drop
 ============================== ===================================================================
 
-The timing models are written from constraints without the input drivers,
-which would otherwise be counted into every input arc, so the parent applies
-its own drivers.
+Each timing model is written in a session with one corner loaded, since with
+several corners the fast model takes the slow clock-to-output. The models
+are written from constraints without the input drivers, which would otherwise
+be counted into every input arc, so the parent applies its own drivers. Their
+delay arcs carry no derates, while their checks include the block's own. In
+each mode a port that the mode's constraints leave untimed has no arc, so the
+shift models time ``scan_in``, ``scan_out`` and the ports that stay timed in
+shift, and leave the functional outputs out as the shift constraints do. The
+setup arcs of the two reset pins are written without clock insertion and
+have no hold arc. They are meant for a parent that bounds each raw reset by a
+maximum delay of one period of its domain that ignores clock latency, as the
+block's constraints do.
 
 2.2 Rebuilding
 --------------
@@ -67,31 +80,54 @@ below.
 Target           Result
 ================ =================================================================================
 ``gds``          Routed, filled and extracted layout and its GDS, through the whole flow
-``handoff``      Every view of section 2.1 except the drop maps, then a read-back into a fresh
-                 session, recorded in ``build/handoff/read_back.log``
-``ir-maps``      The four drop maps in ``build/handoff/ir``
-``signoff``      The sign-off command on the functional and the shift workload, which also
-                 writes the drop files that ``ir-maps`` prefers
+``signoff``      The sign-off command on the functional and the shift workload, which writes the
+                 drop files of the maps, and the project's own checks
+``handoff``      Every view of section 2.1, the model check and the read-back, recorded in
+                 ``build/handoff/read_back.log``
 ================ =================================================================================
 
-The read-back checks that the abstract holds every port of the pin order,
-that each timing model has a pin for every port of the netlist, and that the
-netlist, parasitics and functional constraints time together. A drop map
-comes from the sign-off drop files where a sign-off run has written them, and
-otherwise from an estimate of the routed layout, in which case it is titled
-as an estimate.
+The views follow the layout by a hash of its files, and the drop maps come
+only from a sign-off run whose report names the same layout. Another
+layout is named with ``HANDOFF_RESULTS``. ``make -j 4 handoff`` takes about
+two minutes.
 
-The views now in ``build/handoff`` were written from the signed-off layout
-of run 5. The read-back of that set reported the figures below.
+2.3 Model check and read-back
+-----------------------------
+
+The model check places each Liberty model in a wrapper with the port budgets
+of its mode and compares the slack at every port with the flat timing of the
+routed block (netlist, parasitics and the mode's constraints) at the same
+corner. It fails where any port differs by more than 5 ps, and it was seen to
+fail on a model with one arc removed::
+
+  model_missing_arc: DIFF s_axis_tvalid input setup 189.361511 flat 189.185272 model, hold 105.610397 flat INF model
+
+The read-back reads every view into a fresh session. It checks that the
+abstract holds every port of the pin order on its edge and layer, that every
+model has a pin for every port, that the netlist, parasitics and constraints
+of each mode time together, and that the chains walked in the database match
+the chain description. Each of these was seen to fail on a broken input. The
+figures of the released views are listed below.
 
 =============================== ============================================================
-Item                            Read-back
+Item                            Read-back of release 1.0
 =============================== ============================================================
-Abstract                        203.418 x 93.690 um, 1,298 signal and 2 supply pins
-Pins by edge                    272 south, 513 east, 513 west
-Timing models                   6 of 6 with all 1,298 ports
-Chains                          16, no fault between the chain file and the database
-Drop maps                       from the sign-off drop files of run 5, both workloads
+Abstract                        181.386 x 83.700 um, 1,298 of 1,298 ports on their edge and
+                                layer (south M5 272, east and west M4 257 and M6 256 each),
+                                M9 supply straps VDD 30 and VSS 30
+Chains                          16 walked in the layout, 6,134 scan flops, 15 lockup latches,
+                                4 retimed scan enables, no difference from the description
+Timing models                   9 of 9 with all 1,298 ports
+Netlist, parasitics, SDC        every loaded net annotated. Worst slack at TT: func +306.1 ps
+                                setup and +14.8 ps hold, shift 0.0 and +14.8 ps, capture
+                                +101.3 and +11.3 ps
+Model check, func               1,295 ports (1,243 timed), worst difference 0.75 ps (SS),
+                                0.58 ps (TT), 0.43 ps (FF)
+Model check, shift              1,297 ports (34 timed), worst difference 1.35 ps (SS),
+                                0.95 ps (TT), 0.74 ps (FF)
+Model check, capture            1,297 ports (1,276 timed), worst difference 0.92 ps (SS),
+                                0.75 ps (TT), 0.72 ps (FF)
+Drop maps                       from the sign-off drop files of run 12, both workloads
 =============================== ============================================================
 
 3 Pin plan
@@ -105,15 +141,15 @@ listed below, with positions in um from the south-west corner of the die.
 Edge          Ports                            Layer     Place
 ============= ================================ ========= =====================================
 West          ``ring_in_*`` (513)              M4, M6    Bit n at the same height as on the
-                                                         east edge, spread evenly over the
-                                                         core height
+                                                         east edge, spread evenly from 1.2 to
+                                                         82.5
 East          ``ring_out_*`` (513)             M4, M6    As the west edge
-South         ``s_axis_*`` (67)                M5        20.3 to 81.4 (10 to 40% of the width)
-South         ``test_clk``, ``core_clk``,      M5        100.7, 101.7 and 102.7, under the
-              ``ctrl_clk``                               clock root
-South         ``s_axil_*``, ``irq``, resets,   M5        85.4 to 118.0 (42 to 58%)
+South         ``s_axis_*`` (67)                M5        18.2 to 53.4, under the load logic
+South         ``s_axil_*``, ``irq``, resets,   M5        76.2 to 105.1, around the clock root
               ``test_mode``, ``scan_*`` (135)
-South         ``m_axis_*`` (67)                M5        122.1 to 183.1 (60 to 90%)
+South         ``test_clk``, ``core_clk``,      M5        89.7, 90.7 and 91.7, under the clock
+              ``ctrl_clk``                               root
+South         ``m_axis_*`` (67)                M5        108.9 to 122.1, under the drain
 ============= ================================ ========= =====================================
 
 Ring bits alternate between M4 (even bits, and ``ring_in_valid`` and
@@ -140,10 +176,13 @@ test_clk   4.0 ns    Asynchronous to both. It may be stopped, held low, in funct
 Paths between core_clk and ctrl_clk are timed as synchronous, and the AXI4-Lite
 ports are timed against ctrl_clk. Any skew between the two clocks at the pins
 therefore adds directly to those paths, so the parent must derive ctrl_clk from
-core_clk and balance the two at the block's pins. Inside the block the trees
-are balanced against each other. In the extracted layout of run 4 at SS, the
-control registers are clocked at a mean of 250.3 ps after the pin and the core
-register trees at means of 244.1 to 262.3 ps.
+core_clk and balance the two at the block's pins. Inside the block the five
+register trees are evened out behind their root muxes, where the functional
+and the test clock pass the same delay buffers. In the extracted layout of
+release 1.0 at SS, the control registers are clocked at a mean of 250.3 ps
+after the pin and the four group trees at means of 247.6 to 255.3 ps
+(``make clock-report CLOCK_STAGE=6_final``), and the macros of groups 0 and 3
+at means of 202.0 and 221.5 ps.
 
 The port delays in the constraints are referenced to the clock at a register
 of the block, so a budget in section 7 counts from the clock edge as the
@@ -204,8 +243,8 @@ have no effect and ``scan_out`` is 0 in functional operation.
 6.2 Chains
 ----------
 
-There are 16 chains of 383 or 384 flops, 6,134 scan flops in all (run 1), with
-15 lockup latches. Each chain is listed below as recorded in
+There are 16 chains of 383 or 384 flops, 6,134 scan flops in all, with 15
+lockup latches (release 1.0). Each chain is listed below as recorded in
 ``mxu_scan_chains.txt``.
 
 ====== ======== ========== ============================================
@@ -232,18 +271,18 @@ Chain  Length   Groups     Lockup latches
 6.3 Stagger
 -----------
 
-The four groups hold 24.9, 24.3, 24.3 and 26.4% of the scan flops (run 1). In
-shift each group is clocked from its own tap of the delay line, which steps
-by 200 ps at TT to spread the shift current. The tap delays measured after
-test_clk on the extracted layout of run 2 (``make measure-delay-line``) are
-listed below.
+The four groups hold 24.9, 24.3, 24.3 and 26.4% of the scan flops. In shift
+each group is clocked from its own tap of the delay line, which steps by
+200 ps at TT to spread the shift current. The tap delays measured after
+test_clk on the extracted layout of release 1.0 (``make measure-delay-line``)
+are listed below.
 
 ========= =========== =========== ===========
 Corner    Tap 1 (ps)  Tap 2 (ps)  Tap 3 (ps)
 ========= =========== =========== ===========
-SS        324.8       658.4       984.8
-TT        212.1       429.1       641.8
-FF        150.5       304.3       454.7
+SS        325.6       651.1       979.2
+TT        212.8       425.0       638.5
+FF        151.3       301.9       453.1
 ========= =========== =========== ===========
 
 The scan shift simulation (``make scan-shift-sim``) passed 6,400 bits through
@@ -290,20 +329,25 @@ whole cycle.
 
 The grid consists of M1 and M2 rails, vertical M5 straps and an M8 and M9
 mesh, with a 2 um strap of each rail every 6 um on M8 and M9. Signals never
-use M8 or M9. The block assumes that the chip's bumps sit over it as follows,
-and chip integration must confirm this pattern.
+use M8 or M9. The block requires the following of the chip's bumps.
 
-* VDD and VSS bumps each lie on a 50 um grid, with pads 20 um across.
-* The VSS grid is offset from the VDD grid by 25 um in both axes.
-* The pattern is centred on the die, with a VDD bump 12.5 um south-west and a
-  VSS bump 12.5 um north-east of the centre. From the die origin this puts
-  the VDD bumps at (39.2 + 50i, 34.3 + 50j) um and the VSS bumps at
-  (14.2 + 50i, 9.3 + 50j) um, eight of each on the die.
+* The bumps stand on a 50 um pitch with VDD and VSS in a checkerboard, pads
+  20 um across.
+* The block is placed with its die centre midway between four bumps, and the
+  bump nearest its south-west corner is VDD.
+* From the south-west corner of the die the bump centres are then at x =
+  15.693 + 50i um (i = 0 to 3) and y = 16.85 and 66.85 um. VDD is at
+  (15.693, 16.85), (115.693, 16.85), (65.693, 66.85) and (165.693, 66.85),
+  and VSS at the other four, four bumps of each rail.
 
-Each bump feeds the M9 straps of its rail that cross its pad, and those
+A shift of more than about 6.85 um north or south moves a row of pads off the
+die. Each bump feeds the M9 straps of its rail that cross its pad, and those
 points are the sources of the block's IR analysis. If the chip places its
 bumps differently, the feed points must be regenerated (``make sources``) and
-the drop checked again.
+the drop checked again. With the whole array moved by 25 um in both axes,
+only two VDD bumps and one VSS bump remain over the die, and the floorplan's
+drop rises from 1.30% to 3.72% (``make ir-floorplan-shifted``). This is a
+sensitivity, not a supported placement.
 
 8.2 Static IR share
 -------------------
@@ -317,18 +361,19 @@ current. The peak is taken over the steady compute window of the six-pass
 workload with the ring toggling, and shift is judged over its shift window
 with random fill.
 
-The figures so far are listed below.
+The figures of release 1.0 are listed below.
 
 =================================== =============================== ===============================
 Figure                              Value                           Run
 =================================== =============================== ===============================
-Peak functional power               55.2 mW, six-pass workload      Run 5, sign-off power check
-Power in shift                      9.7 mW, shift window            Run 5, shift workload
-Drop at floorplan, VSS and VDD      0.85% and 0.67%, 67.2 mW        Floorplan IR run, run 4 grid
-Drop at floorplan, sign-off's       1.68%                           Floorplan IR run, run 4 grid
-macro powers
-Drop at sign-off, functional        1.40% VSS, 0.98% VDD            Run 5
-Drop at sign-off, shift             0.28% VSS, 0.27% VDD            Run 5
+Peak functional power               43.1 mW, 25.2 mW of it macros   Run 12, sign-off power check
+Power in shift                      9.2 mW, shift window            Run 12, shift workload
+Drop at floorplan                   1.30% VSS, 1.29% VDD at 49.8    Floorplan IR run, run 6
+                                    mW
+Drop at floorplan, bumps moved      3.72% VSS (not judged)          Floorplan IR run, run 6
+25 um
+Drop at sign-off, functional        1.32% VSS, 1.24% VDD            Run 12
+Drop at sign-off, shift             0.24% VSS, 0.27% VDD            Run 12
 =================================== =============================== ===============================
 
 9 Macro estimates
@@ -337,9 +382,11 @@ Drop at sign-off, shift             0.28% VSS, 0.27% VDD            Run 5
 The three macros have typical-only Liberty views. Their instances carry a
 10% derate in every mode and at every corner, and the SS and FF models of the
 block take the same typical macro views. Every figure that rests on them is
-an estimate, which covers the macro timing inside the models, the macro
-powers (1.2 mW for each operand macro and 2.5 mW for each accumulator) and
-the IR drop.
+an estimate. That covers the macro timing inside the models, the macro
+powers and the IR drop. Each macro's power is the larger of the
+specification's estimate (1.2 mW for an operand buffer and 2.5 mW for an
+accumulator) and its Liberty power on the six-pass workload, which gives
+about 1.2 to 1.3 mW for each operand buffer and 4.4 mW for each accumulator.
 
 10 Hierarchy
 ============
@@ -359,14 +406,23 @@ below.
 ======================================= ================================================================
 Limit                                   Effect
 ======================================= ================================================================
-Shift models leave out exceptions that  The false paths to the functional outputs in shift are missing
-use ``-to`` or ``-through``             from the shift models, so those outputs are modelled too
-                                        tightly there. The netlist with ``mxu_shift.sdc`` times them
-                                        exactly
+Output budgets at the reference pin     For an output delay referenced to a register clock pin, the
+                                        layout timer takes the early arrival of that pin for setup and
+                                        OpenSTA the late one, up to 43 ps apart at SS. The model check
+                                        agrees with the flat timing of one timer, so a parent timed by
+                                        another can see output slacks up to that much apart
+Reference pins of the constraints       The port reference is the register pin nearest the mean clock
+                                        arrival, and the two timers can pick different pins. The
+                                        written constraints name the layout timer's choice
+Latch-fed scan inputs                   Where ``scan_in`` feeds a lockup latch, the flat figure that
+                                        the model check compares is found by raising the input delay
+                                        until the latch or the path behind it fails
+Reset arcs                              A parent that times the resets as synchronous inputs sees them
+                                        tighter by the clock insertion than the block's own bound
 One RC model for every corner           The extraction rules of the kit hold one model, so the SS, TT
                                         and FF parasitics are the same file
 Macro views typical only                Section 9
 Register file without layout            The kit ships ``fakeregfile_64x64`` without a layout view, so
                                         the GDS holds it as an empty cell
-Bump pattern assumed                    Section 8.1
+Bump placement required                 Section 8.1
 ======================================= ================================================================

@@ -409,11 +409,9 @@ lists them as registers clocked apart, with the stagger as the reason.
 8.1 Outline
 -----------
 
-The outline is a rectangle of about 2.2 to 1, long side east-west. The plan
-aims at 52% starting utilization of standard cells and macros over the core,
-and the first estimate is derived below. The floorplan script computes the
-outline from the synthesized area, widens it where the north macro band needs
-more room, and keeps the aspect ratio. The outline is frozen at RTL freeze.
+The outline is a rectangle of about 2.2 to 1, long side east-west, at 52%
+starting utilization of standard cells and macros over the core. The plan's
+first estimate and the outline fixed at RTL freeze are derived below.
 
 ================================== ============= ============================================
 Quantity                           Estimate      Derivation
@@ -427,18 +425,26 @@ Core outline                       202 x 92 um   height sqrt(18,500 / 2.2), widt
 ================================== ============= ============================================
 
 The synthesized design is about half the planned size, with 24,354 cells and
-3,511 um2 of standard cells (run 1). At 52%, and at the 201 um width that the
-north macro band needs in any case (section 8.2), its core would be 201 by
-73 um, or 2.76 to 1. The logic band under the macros would then be only
-about 31 um tall, with all 513 ring wires across it. The outline therefore keeps 2.2 to 1
-at the band's width, a core of 201.3 by 91.5 um and a die of 203.4 by 93.7 um
-(run 2 onward), and the starting utilization is 41% (41.3%) rather than the
-52% aim.
+3,511 um2 of standard cells (run 1), since ``COLS`` is at its maximum and no
+logic is added to reach a size. The core then needs about 14,630 um2 at 52%.
+The packed north band (section 8.2) sets the core width at 179.226 um, and 302
+rows of 0.27 um set its height at 81.540 um. The outline is fixed as these
+dimensions and is not recomputed from the cell area.
 
-The RTL was frozen at commit ``5206c40``, and this outline (die 203.418 by
-93.690 um, core 201.258 by 91.530 um, core origin at 1.08 um) was fixed with
-it. A later RTL change needs a reason from a report, a review or a failing
-test.
+================================== ============================================
+Quantity                           Value
+================================== ============================================
+Core                               179.226 x 81.540 um, origin at 1.08 um
+Die                                181.386 x 83.700 um, 15,182 um2
+Starting utilization               (3,511 + 4,096) / 14,614 = 52.06%
+Aspect ratio                       2.20 to 1
+================================== ============================================
+
+A core of 303 rows would put the die at 15,254 um2, over the limit of
+15,250 um2. The RTL was frozen at commit ``5206c40``, and this outline was
+fixed with it. The first layouts (runs 1 to 5) used a die of 203.4 by 93.7 um
+at 41.3%, with the accumulator pairs 30 um apart. A later RTL change needs a
+reason from a report, a review or a failing test.
 
 8.2 Regions
 -----------
@@ -454,7 +460,7 @@ Ring stage 2, ring outputs Column at least 14 um wide along the east edge
 Operand macros             North edge, west part, A and B macro of one term as a facing pair
                            (MY beside R0) with a 6 um pin channel between them
 Accumulator macros         North edge, east part, as two facing pairs (rows 0 and 1, rows 2
-                           and 3) about 30 um apart, each pair above its array rows
+                           and 3) exactly 8.0 um apart, each pair above its array rows
 Load and splitters         South-west, under the operand macros, next to the ``s_axis`` pins
 Feed and B register        Centre, between the operand channels and the array
 Array                      Centre-east, element pair r under accumulator r
@@ -466,11 +472,13 @@ Macros keep the orientations R0, MY, MX or R180, so their pins stay on a
 vertical edge reached by M4. Each macro has a halo, and gaps between macros
 that are too narrow for tapped rows are blocked. Rows shorter than 14 um beside
 a macro get no tap cells, which sets the width of the ring columns. The north
-band then uses about 14 + 93 + 23 + 30 + 23 + 14 = 197 um of the 202 um width
-before halos, where 93 um is the three operand pairs (16.72 + 6 + 8.36 um
-each) and 23 um is one accumulator pair (8.36 + 6 + 8.36 um). With a 2 um halo
-beside each ring column and room to snap the macros to the site grid, the
-band needs 201 um, which sets the core width.
+band then uses 2 x (14 + 2) + 93.24 + 45.44 + 8.0 + 0.54 = 179.2 um, which is
+the core width. Here 93.24 um is the three operand pairs (16.72 + 6 + 8.36 um
+each), 45.44 um the two accumulator pairs (8.36 + 6 + 8.36 um each), 2 um the
+halo beside each ring column and 0.54 um the room to snap the macros to the
+site grid. Below and beside the band about 8,400 um2 can take cells, of which
+the placed design fills about 58%. The region under the accumulators, where
+the array sits, is about 3,000 um2.
 
 The ring pins are spread over the full height of the west and east edges on M4
 and M6. Every other pin is on the south edge.
@@ -480,7 +488,9 @@ and M6. Every other pin is on the south edge.
 
 The ring's 513 wires run the full width. Over the macros only M5 to M7 are
 free, so the ring uses M6 there and M4 and M6 over the logic. A core height of
-92 um gives about 1,440 M6 tracks, of which the ring needs 36%. Any M6 power
+81.5 um gives about 1,270 M6 tracks, of which the ring needs 40%. The 30 um
+deep accumulator band leaves about 470 M6 tracks over it, so part of the ring
+crosses the array region on M4 and M6. Any M6 power
 structure must leave at least 600 M6 tracks free across the core height. The
 A and B broadcasts run from the feed to the array north-south on M5 and M7
 where they cross the ring. Ring repeaters are placed in the logic band.
@@ -490,11 +500,24 @@ where they cross the ring. Ring repeaters are placed in the logic band.
 
 The grid is made of M1 and M2 rails, vertical M5 straps, and an M8 and M9 mesh
 reached through via stacks from M5. Signals use M1 to M7 and never M8 or M9.
-VDD and VSS bumps each lie on a 50 um grid, offset from each other. Each bump
-feeds the M9 straps that cross its pad (about 20 um across), and those points
-are the sources of the IR analysis. The budget covers the block's own grid from
-these points down to the cell rails. The drop above them belongs to the levels
-above, since drops at different levels add.
+The chip's bumps stand on a 50 um pitch over the block, with VDD and VSS in a
+checkerboard, so no two bumps are closer than 50 um and the nearest bumps of
+one rail are 70.7 um apart. The block requires the chip to place it with the
+die centre midway between four bumps and a VDD bump nearest the south-west
+corner. Measured from that corner, the bump centres are listed below.
+
+====== ======================== ========================
+Rail   y = 16.85 um             y = 66.85 um
+====== ======================== ========================
+VDD    x = 15.693, 115.693 um   x = 65.693, 165.693 um
+VSS    x = 65.693, 165.693 um   x = 15.693, 115.693 um
+====== ======================== ========================
+
+A shift of more than about 6.85 um north or south moves a row of pads off
+the die. Each bump feeds the M9 straps that cross its pad (20 um across), and
+those points are the sources of the IR analysis. The budget covers the
+block's own grid from these points down to the cell rails. The drop above them
+belongs to the levels above, since drops at different levels add.
 
 The static drop limit is 3% per rail at 1.25 times the peak power. The drop is
 linear in current, so the specification's limit at the peak power itself is
@@ -506,22 +529,26 @@ six-pass tile of one chunk spends only 6,144 of about 6,800 cycles in compute
 the whole run understates the peak. Shift with random fill is judged in the
 same way over its shift window.
 
-The macro powers used for IR are estimates from the typical-only views.
+The specification's macro powers are estimates. The sign-off adds a
+configured figure to each macro's own Liberty power, so each macro is modelled
+at the larger of the estimate and its Liberty power on the six-pass workload.
+Both rest on typical-only views.
 
-============================= ========== ========== ==================
-Macro                         Count      Each       Total
-============================= ========== ========== ==================
-Operand buffer                6          1.2 mW     7.2 mW
-Accumulator                   4          2.5 mW     10.0 mW
-============================= ========== ========== ==================
+============================= ========== ========== ============ ===============
+Macro                         Count      Estimate   Liberty      Modelled
+============================= ========== ========== ============ ===============
+Operand buffer                6          1.2 mW     0.21-0.30 mW 1.2-1.3 mW
+Accumulator                   4          2.5 mW     4.40 mW      4.40 mW
+============================= ========== ========== ============ ===============
 
-The macros draw no power in shift. The first estimate for the block is about
-50 mW, or 2.7 W/mm2 over 18,500 um2. Scaled from an ASAP7 grid at 1.6 W/mm2
-this gives about 2.2% with pad-sized feeds and 4.6% with one point per bump,
-so the budget is tight. The accumulators are the densest load (10 mW in 45 by
-28 um if placed side by side), which is why their pairs are 30 um apart. Strap
-widths and pitches are set from an IR run on the first floorplan with the
-macro powers in, and that run must show at most 2.0% before routing starts.
+The macros draw no power in shift beyond their leakage. The peak power of the
+first layout was 55.2 mW with 36.3 mW of macros, which counted the estimate on
+top of the Liberty figure. With four bumps per rail, and the worst cell about
+68 um from its nearest bump of the rail, the drop scales to about twice the
+1.40% of that layout unless the power falls. The M8 and M9 straps are at the
+widest and closest that the kit allows. The floorplan IR run, with the macro
+powers above and a third more than the measured cell power on the logic, must
+show at most 2.0% before routing starts.
 
 9 Timing
 ========
@@ -605,21 +632,19 @@ run that made it.
 ================================== =================== =============================================
 Figure                             Plan                Measured
 ================================== =================== =============================================
-Standard cell instances            48,000              24,354 synthesized (run 1), 35,951 placed
-                                                       with taps, tree and hold buffers (run 5)
-Standard cell area                 5,500 um2           3,511 um2 synthesized (run 1), 5,006 um2
-                                                       routed with the hold buffers (run 5)
-Core outline                       202 x 92 um         201.3 x 91.5 um, die 203.4 x 93.7 um
-                                                       (run 2 onward)
-Starting utilization               52%                 41.3% (run 2 onward)
-Scan flops per group               22 to 28% each      24.9, 24.3, 24.3 and 26.4% (run 1)
-Peak functional power              about 50 mW         55.2 mW on the six-pass workload (run 5,
-                                                       sign-off power check)
-Static IR drop at floorplan        at most 2.0%        0.85% VSS and 0.67% VDD with the macro powers
-                                                       of section 8.4, 1.68% with the sign-off's
-                                                       macro powers (grid of run 4)
-Static IR drop at sign-off         at most 2.4%        1.40% VSS functional, 0.28% VSS shift
-                                                       (run 5)
+Standard cell instances            48,000              24,354 synthesized (run 1), 31,459 placed
+                                                       with taps, tree and hold buffers (run 12)
+Standard cell area                 5,500 um2           3,511 um2 synthesized (run 1), 4,630 um2
+                                                       routed with the hold buffers (run 12)
+Core outline                       202 x 92 um         179.226 x 81.540 um, die 181.386 x 83.700 um
+                                                       (run 6 onward)
+Starting utilization               52%                 52.06% (run 6 onward)
+Scan flops per group               22 to 28% each      24.9, 24.3, 24.3 and 26.4% (run 12)
+Peak functional power              about 50 mW         43.1 mW on the six-pass workload, 25.2 mW
+                                                       of it in the macros (run 12)
+Static IR drop at floorplan        at most 2.0%        1.30% VSS at 49.8 mW with the macro powers
+                                                       of section 8.4 (run 6)
+Static IR drop at sign-off         at most 2.4%        1.32% functional, 0.27% shift (run 12)
 Three-pass chunk cycles            3,072               3,072 (testbench run three_pass)
 ================================== =================== =============================================
 

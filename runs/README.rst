@@ -11,6 +11,9 @@ Ajman-MXU runs
 ======
 
 Every run that decided something is listed below, with a record of its own.
+Runs 1 to 5 used the first outline (die 203.4 by 93.7 um, 41.3% starting
+utilization), and runs 6 on the outline fixed at RTL freeze (die 181.386 by
+83.700 um, 52.06%) with the chip's 50 um checkerboard of bumps.
 Setup slack is at SS with 5% OCV and the functional uncertainty, hold is the
 worst of the SS and FF corners. "Flow" figures come from the layout flow's
 own timer with both corners loaded, "sign-off" figures from the sign-off
@@ -80,3 +83,53 @@ command on the extracted layout. Cell area counts standard cells only.
      - 0
      - 5,006
      - `r05_signoff_pass.rst`
+   * - 6
+     - 181 x 84 um die, 52%, trial
+     - routed, test-mode ECO
+     - +38 (flow, after the tree)
+     - 0
+     - +13 (flow, after the tree)
+     - 0
+     - 0
+     - 4,960
+     - `r06_packed_outline_trial.rst`
+   * - 7
+     - as run 6, trees evened behind the muxes
+     - routed, sign-off timing
+     - +19.3 (sign-off, func SS)
+     - 0
+     - +11.6 (sign-off, capture FF)
+     - 1 (M2)
+     - 0
+     - n/a
+     - `r07_trees_behind_muxes.rst`
+   * - 8
+     - port hold in the ECO, no padding
+     - routed, sign-off timing
+     - +56.0 (sign-off, func SS)
+     - 0
+     - +7.0 (sign-off, capture FF)
+     - not read
+     - 0
+     - n/a
+     - `r08_port_hold_in_eco.rst`
+   * - 9
+     - as run 8, late clock gates moved up
+     - routed, withdrawn
+     - +43 (flow)
+     - 0
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - `r09_clock_gates_moved_up.rst`
+   * - 10, 11
+     - scan_en port buffer kept
+     - whole sign-off
+     - +55.8 (sign-off, func SS)
+     - 0
+     - +4.6 (sign-off, capture FF)
+     - 0
+     - 0
+     - 4,630
+     - `r11_port_buffer_kept.rst`
