@@ -133,3 +133,13 @@ command on the extracted layout. Cell area counts standard cells only.
      - 0
      - 4,630
      - `r11_port_buffer_kept.rst`
+   * - 12
+     - as run 11, clean checkout of ``b9cb3be``
+     - whole sign-off, recorded, release run
+     - +55.8 (sign-off, func SS)
+     - 0
+     - +4.6 (sign-off, capture FF)
+     - 0
+     - 0
+     - 4,630
+     - `r12_release_signoff.rst`
