@@ -363,8 +363,11 @@ g, ``mxu_clocks`` forms:
 The falling-edge retiming switches each tap mux while both of its inputs are
 low. In functional mode test_clk may be stopped, which leaves the retiming flop
 without clock or reset, so its output is gated with ``test_mode``. All clock
-muxes sit together at the clock root, so in functional mode the four group
-trees start from one point and are balanced against each other.
+muxes sit together at the clock root, so the four group trees and the control
+tree start from one point. They are evened out by delay buffers right behind
+their muxes, which the functional and the test clock pass alike, so the trees
+stay balanced in capture as well as in functional mode. Buffers in front of
+the muxes would balance only the clock that passes them.
 
 7.2 Clock gates
 ---------------
