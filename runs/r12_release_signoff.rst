@@ -92,6 +92,10 @@ are.
 5 Notes
 =======
 
+The second mutant draw ran on the same checkout (``--only mutants --seed
+2``) and passed, 26 of 30 caught (at least 26) and 20 of 20 in control
+logic. The default draw of the recorded run caught 29 of 30 and 19 of 20.
+
 Power and drop rest on the macros' typical-only Liberty, with each macro
 modelled at the larger of the specification's estimate and its Liberty
 power, and are estimates. DRC ran on the windows that the sign-off command
