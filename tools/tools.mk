@@ -26,6 +26,21 @@ define synthesize
 	grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH_DIR)/synth.log || true
 endef
 
+# A patched copy of the RTL goes through the same script, run in the copy's
+# folder so that the script reads the copy's rtl/: $(1) folder, $(2) netlist.
+ECO_SYNTH_COMMAND   = SYNTH_LIBS="$(SYNTH_LIBS)" $(GATESYN) $(CURDIR)/tools/synth.tcl \
+                        top=$(TOP) \
+                        netlist=$(CURDIR)/$(2) \
+                        sdc=$(CURDIR)/$(FUNC_SDC) \
+                        stages=$(CURDIR)/$(dir $(2))stages \
+                        threads=$(THREADS)
+
+define synthesize_copy
+	mkdir -p $(dir $(2))
+	cd $(1) && $(ECO_SYNTH_COMMAND) > $(CURDIR)/$(dir $(2))synth.log 2>&1 || (tail -40 $(CURDIR)/$(dir $(2))synth.log; false)
+	grep -E "FLOW-04[0-2]|PROOF-001" $(dir $(2))synth.log || true
+endef
+
 # -----------------------------------------------------------------------------
 # Layout
 # -----------------------------------------------------------------------------
