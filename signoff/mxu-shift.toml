@@ -3,7 +3,7 @@
 # Sign-off of mxu on the scan shift workload
 # =============================================================================
 
-include = ["signoff/mxu.limits.toml", "signoff/mxu.common.toml", "signoff/mxu.sources.toml", "signoff/mxu.offsets.toml", "signoff/mxu.verify.toml"]
+include = ["signoff/mxu.limits.toml", "signoff/mxu.common.toml", "signoff/mxu.base.toml", "signoff/mxu.sources.toml", "signoff/mxu.offsets.toml", "signoff/mxu.verify.toml"]
 
 [power]
 mode     = "shift"

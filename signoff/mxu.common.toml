@@ -1,25 +1,12 @@
 # =============================================================================
 # mxu.common.toml
-# Sign-off settings shared by both power workloads
+# Sign-off settings shared by every workload and release
 # =============================================================================
 
 include = "signoff/mxu.limits.toml"
-design  = "design.json"
 
 # ctrl_clk is core_clk divided by two, with aligned rising edges.
 related_clocks = [["core_clk", "ctrl_clk"]]
-
-# -----------------------------------------------------------------------------
-# Inputs
-# -----------------------------------------------------------------------------
-
-[vars]
-flow_results = "build/flow/results/asap7/mxu/base"
-
-[files]
-synth = "build/synth/mxu.v"
-def   = "$flow_results/6_final.def"
-gds   = "$flow_results/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
