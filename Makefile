@@ -258,7 +258,13 @@ signoff/mxu.offsets.toml: $(FLOW_RESULTS)/3_place.odb scripts/scan_offsets.py
 # SIGNOFF_RECORD=1 writes the figures of the first run to runs/signoff.csv.
 SIGNOFF_RECORD     ?=
 
-signoff: $(FLOW_RESULTS)/6_final.gds signoff/mxu.sources.toml signoff/mxu.offsets.toml
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+signoff-base: $(FLOW_RESULTS)/6_final.gds signoff/mxu.sources.toml signoff/mxu.offsets.toml
 	status=0; \
 	signoff run signoff/mxu.toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) --out $(BUILD)/signoff/mxu || status=1; \
 	signoff run signoff/mxu-shift.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mxu-shift || status=1; \
@@ -699,3 +705,203 @@ $(HANDOFF_DIR)/read_back.log: $(HANDOFF_FILES) $(HANDOFF_READ_LOGS) $(MODEL_CHEC
 case-constraint_unmatched: $(FLOW_RESULTS)/3_place.odb
 	mkdir -p $(CASE_DIR)
 	$(call expect_failure,$(call placed_check_command,$(GLOBAL_PLACED),tests/cases/bad_constraint_unmatched.sdc),$(CASE_DIR)/constraint_unmatched.log,^FAIL +constraints matching)
+
+# =============================================================================
+# Release 1.1: drain stall event, a functional ECO on the routed 1.0 layout
+# =============================================================================
+
+# The release 1.0 sources and scripts above stay as they are. The patches in
+# eco/drain_stall apply to a copy of rtl/, tb/ and design.json, whose paths
+# then point into the copy.
+ECO_NAME           := drain_stall
+ECO_PATCH_DIR      := eco/$(ECO_NAME)
+ECO_PATCHES        := $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
+ECO_BUILD          := $(BUILD)/eco/$(ECO_NAME)
+ECO_SOURCES        := $(ECO_BUILD)/src
+ECO_DESIGN         := $(ECO_BUILD)/design.json
+ECO_RTL_FILES       = $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(RTL_FILES))
+ECO_SYNTH_NETLIST  := $(ECO_BUILD)/synth/mxu.v
+ECO_SIM_DIR        := $(ECO_BUILD)/sim
+ECO_SIM_RUNS       := $(SIM_RUNS) drain_stall
+
+.PHONY: eco-sources eco-synth eco-sim
+
+# Each copy is patched in a staging folder, and only files whose content
+# changed are copied over, so an edit of the testbench alone does not
+# synthesize the design again.
+ECO_STAGE          := $(ECO_BUILD)/stage
+
+eco-sources: $(ECO_DESIGN)
+
+$(ECO_SOURCES)/rtl.stamp: $(RTL_FILES) $(ECO_PATCH_DIR)/rtl.patch
+	rm -rf $(ECO_STAGE)/rtl
+	mkdir -p $(ECO_STAGE) $(ECO_SOURCES)/rtl
+	cp -r rtl $(ECO_STAGE)/
+	patch -d $(ECO_STAGE) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH_DIR)/rtl.patch
+	rsync -rc --delete $(ECO_STAGE)/rtl/ $(ECO_SOURCES)/rtl/
+	touch $@
+
+$(ECO_DESIGN): $(ECO_SOURCES)/rtl.stamp $(wildcard tb/*) design.json $(wildcard $(ECO_PATCH_DIR)/tb.patch)
+	rm -rf $(ECO_STAGE)/tb $(ECO_STAGE)/design.json
+	cp -r tb design.json $(ECO_STAGE)/
+	$(if $(wildcard $(ECO_PATCH_DIR)/tb.patch),patch -d $(ECO_STAGE) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH_DIR)/tb.patch)
+	mkdir -p $(ECO_SOURCES)/tb
+	rsync -rc --delete $(ECO_STAGE)/tb/ $(ECO_SOURCES)/tb/
+	sed -e 's#"rtl/#"$(ECO_SOURCES)/rtl/#' -e 's#"tb/#"$(ECO_SOURCES)/tb/#' $(ECO_STAGE)/design.json > $@
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+# The patched files keep their dates while their content stays the same.
+$(ECO_RTL_FILES): $(ECO_SOURCES)/rtl.stamp ;
+
+$(ECO_SYNTH_NETLIST): $(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+	$(call synthesize_copy,$(ECO_SOURCES),$@)
+
+eco-sim: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory sim SIM_DIR=$(ECO_SIM_DIR) SIM_RUNS="$(ECO_SIM_RUNS)" \
+	    SIM_SOURCES="$(sort $(wildcard models/*.v)) $(ECO_RTL_FILES) $(ECO_SOURCES)/tb/mxu_tb_pkg.sv $(ECO_SOURCES)/tb/mxu_tb.sv"
+
+# -----------------------------------------------------------------------------
+# Release 1.1 logic change
+# -----------------------------------------------------------------------------
+
+# The patched netlist is compared with the frozen one and with the routed
+# layout, and the change lists the new cells, the rewired pins and the
+# layout nets that they reuse.
+ECO_PREFIX         := eco_$(ECO_NAME)
+ECO_CHANGE         := $(ECO_BUILD)/logic/change.json
+
+eco-logic: $(ECO_CHANGE)
+
+$(ECO_CHANGE): $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(FLOW_RESULTS)/6_final.def scripts/eco_logic.py $(CHECK_SETTINGS_FILE)
+	mkdir -p $(dir $@)
+	. $(CHECK_SETTINGS_FILE) && python3 -B scripts/eco_logic.py --frozen $(SYNTH_NETLIST) --patched $(ECO_SYNTH_NETLIST) \
+	    --layout $(FLOW_RESULTS)/6_final.v --lef $$SC_LEF $$ADDITIONAL_LEFS --liberty $(SYNTH_LIBS) \
+	    --prefix $(ECO_PREFIX) --output $@ > $(dir $@)change.log || { cat $(dir $@)change.log; rm -f $@; false; }
+	sed -n '1,/^  /p' $(dir $@)change.log | grep -v "^  "
+
+# -----------------------------------------------------------------------------
+# Release 1.1 layout
+# -----------------------------------------------------------------------------
+
+# The routed 1.0 database takes the change, is routed where its nets changed,
+# is repaired in every mode at both corners with the start cells kept, and
+# goes through the flow's final steps as a variant of its own.
+ECO_WORK           := $(BUILD)/backend/eco_$(ECO_NAME)
+ECO_RESULTS        := $(FLOW_WORK)/results/asap7/$(TOP)/$(ECO_NAME)
+ECO_EDIT           := $(ECO_WORK)/edit.odb
+ECO_ROUTED         := $(ECO_WORK)/routed.odb
+ECO_CHAINS         := $(ECO_RESULTS)/mxu_scan_chains.txt
+ECO_FLOW_MAKE       = $(FLOW_MAKE) FLOW_VARIANT=$(ECO_NAME)
+ECO_FUNCTION_ENV    = . $(ECO_WORK)/settings.sh && \
+                      ECO_FILL_CELLS="$$FILL_CELLS" ECO_DONT_USE="$$DONT_USE_CELLS" \
+                      ECO_REPORTS=$(ECO_WORK) ECO_HOLD_MARGIN=-0.01 \
+                      MXU_FLOW=$(CURDIR)/flow MXU_CONSTRAINTS=$(CURDIR)/constraints \
+                      PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+
+.PHONY: eco-logic eco-edit eco-grt eco-route eco-final
+
+$(ECO_WORK)/settings.sh: $(FLOW_CONFIG)
+	mkdir -p $(dir $@)
+	$(FLOW_MAKE) $(addprefix print-,$(ECO_SETTINGS)) \
+	    | sed -n "s/^\([A-Z0-9_]*\): \(.*\)$$/export \1='\2'/p" > $@
+
+eco-edit: $(ECO_EDIT)
+
+$(ECO_EDIT): $(FLOW_RESULTS)/6_final.def $(ECO_CHANGE) flow/eco_function.tcl $(ECO_WORK)/settings.sh
+	mkdir -p $(ECO_RESULTS)
+	ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_CHANGE=$(ECO_CHANGE:.json=.txt) ECO_REPORT=$(ECO_WORK)/edit.rpt \
+	ECO_CHAINS_IN=$(FLOW_RESULTS)/mxu_scan_chains.txt ECO_CHAINS_OUT=$(ECO_CHAINS) ECO_OUTPUT=$@ \
+	    $(call layout_script,flow/eco_function.tcl,$(ECO_WORK)/edit.log)
+	grep -E "^(Cells|Rewired|New cells|Nets|Start|Scan group)" $(ECO_WORK)/edit.rpt
+
+# Timing at global route, before the wires are drawn.
+eco-grt: $(ECO_EDIT) flow/eco_function_grt.tcl
+	$(ECO_FUNCTION_ENV) ECO_LIBS="$$SLOW_LIB_FILES" ECO_INPUT=$(ECO_EDIT) \
+	    $(call layout_script,flow/eco_function_grt.tcl,$(ECO_WORK)/grt.log)
+	grep -E "^(ECO|worst|tns)" $(ECO_WORK)/grt.log
+
+eco-route: $(ECO_ROUTED)
+
+$(ECO_ROUTED): $(ECO_EDIT) flow/eco_route.tcl flow/eco.tcl flow/eco_function_release.tcl $(wildcard constraints/*.sdc)
+	$(ECO_FUNCTION_ENV) ECO_LIBS="$$SLOW_LIB_FILES" ECO_INPUT=$(ECO_EDIT) ECO_OUTPUT=$(ECO_WORK)/eco.odb \
+	    $(call layout_script,flow/eco_route.tcl,$(ECO_WORK)/edit_route.log)
+	grep -E "DRT-0199" $(ECO_WORK)/edit_route.log | tail -1
+	for step in $(ECO_STEPS); do \
+	  mode=$${step%:*}; corner=$${step#*:}; name=$${mode}_$$corner; \
+	  $(ECO_FUNCTION_ENV) ECO_LIBS="$$(eval echo \$$$${corner}_LIB_FILES)" ECO_MODE=$$mode ECO_CORNER=$$corner \
+	  ECO_INPUT=$(ECO_WORK)/eco.odb ECO_OUTPUT=$(ECO_WORK)/eco_placed.odb \
+	      $(call layout_script,flow/eco.tcl,$(ECO_WORK)/$$name.log) || exit 1; \
+	  $(ECO_FUNCTION_ENV) ECO_LIBS="$$SLOW_LIB_FILES" ECO_INPUT=$(ECO_WORK)/eco_placed.odb ECO_OUTPUT=$(ECO_WORK)/eco.odb \
+	      $(call layout_script,flow/eco_route.tcl,$(ECO_WORK)/$${name}_route.log) || exit 1; \
+	  echo "$$name: $$(grep -E 'RSZ-0032|wires of' $(ECO_WORK)/$$name.log | tr '\n' ' ')"; \
+	  grep -E "DRT-0199" $(ECO_WORK)/$${name}_route.log | tail -1; \
+	done
+	ECO_INPUT=$(ECO_WORK)/eco.odb ECO_OUTPUT=$@ \
+	    $(call layout_script,flow/eco_function_release.tcl,$(ECO_WORK)/release.log)
+	grep -E "^ECO" $(ECO_WORK)/release.log
+
+# The flow's final steps run on the repaired database as the variant's
+# routed stage.
+eco-final: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.def: $(ECO_ROUTED) flow/final.tcl
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_ROUTED) $(ECO_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	$(ECO_FLOW_MAKE) do-gds
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.def
+
+# The registers at the scan ports follow the chains of the ECO.
+eco-offsets: signoff/mxu-drain-stall.offsets.toml
+
+signoff/mxu-drain-stall.offsets.toml: $(ECO_EDIT) scripts/scan_offsets.py
+	python3 -B scripts/scan_offsets.py $(ECO_CHAINS) $@
+
+# -----------------------------------------------------------------------------
+# Release 1.1 sign-off, checks and views
+# -----------------------------------------------------------------------------
+
+# The ECO layout goes through the sign-off run of each workload and the own
+# checks, with its chain description, netlist and patched RTL.
+ECO_CHECK_DIR      := $(BUILD)/checks-$(ECO_NAME)
+ECO_CONFIG         := signoff/mxu-drain-stall.toml
+ECO_SHIFT_CONFIG   := signoff/mxu-drain-stall-shift.toml
+ECO_SIGNOFF        := $(BUILD)/signoff/mxu-drain-stall
+ECO_LAYOUT_FILES   := $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH_NETLIST) $(ECO_DESIGN) signoff/mxu.sources.toml \
+                      signoff/mxu-drain-stall.offsets.toml
+
+.PHONY: signoff-base signoff-eco eco-checks eco-handoff eco-signoff-function
+
+eco-checks: $(ECO_LAYOUT_FILES)
+	$(MAKE) --no-print-directory checks CHECK_DIR=$(ECO_CHECK_DIR) LAYOUT_DB=$(ECO_RESULTS)/6_final.odb \
+	    LAYOUT_SPEF=$(ECO_RESULTS)/6_final.spef SCAN_CHAINS=$(ECO_CHAINS) SIM_NETLIST=$(ECO_RESULTS)/6_final.v \
+	    RTL_FILES="$(ECO_RTL_FILES)"
+
+signoff-eco: $(ECO_LAYOUT_FILES)
+	status=0; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) --out $(ECO_SIGNOFF) || status=1; \
+	signoff run $(ECO_SHIFT_CONFIG) --only power,ir -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF)-shift || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+# The function checks of release 1.1 for continuous integration.
+eco-signoff-function: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) --only design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-function-$(ECO_NAME)
+
+# Views of the ECO layout, whose abstract must equal that of release 1.0 in
+# its outline and pins.
+ECO_HANDOFF_DIR    := $(BUILD)/handoff-$(ECO_NAME)
+
+eco-handoff: $(ECO_LAYOUT_FILES)
+	$(MAKE) --no-print-directory $(HANDOFF_DIR)/mxu.lef
+	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+	    IR_DIR_func=$(ECO_SIGNOFF)/ir IR_DIR_shift=$(ECO_SIGNOFF)-shift/ir
+	python3 -B scripts/compare_lef.py $(HANDOFF_DIR)/mxu.lef $(ECO_HANDOFF_DIR)/mxu.lef --macro $(TOP) \
+	    | tee $(ECO_HANDOFF_DIR)/lef_compare.log
+	$(call expect_failure,sed -f tests/cases/handoff_lef_pin.sed $(ECO_HANDOFF_DIR)/mxu.lef \
+	    | python3 -B scripts/compare_lef.py $(HANDOFF_DIR)/mxu.lef /dev/stdin --macro $(TOP),$(ECO_HANDOFF_DIR)/lef_pin_case.log,^FAIL pin core_clk)

@@ -32,6 +32,7 @@ run_step() {
 
 run_step model-test          make model-test
 run_step signoff-function    make signoff-function
+run_step eco-function        make eco-signoff-function
 
 # -----------------------------------------------------------------------------
 # Layout through placement
