@@ -409,7 +409,8 @@ CHAINS_CASES         := $(basename $(notdir $(wildcard tests/cases/chains_*.sed)
 # as in continuous integration, it is not run, and neither is the clock check.
 CLOCK_CASES          := $(if $(filter %4_cts.odb %5_route.odb %6_final.odb,$(LAYOUT_DB)),clock_tree_delay)
 
-check-cases: $(addprefix case-,$(FLOORPLAN_CASES) $(CHAINS_CASES) delay_line_stage scan_shift_head_latch reset_x_skip_ctrl \
+check-cases: $(addprefix case-,$(FLOORPLAN_CASES) $(CHAINS_CASES) delay_line_stage scan_shift_head_latch scan_shift_tap3_cut \
+             reset_x_skip_ctrl \
              constraint_unmatched $(CLOCK_CASES))
 	$(if $(CLOCK_CASES),,@echo "clock_tree_delay: not run, $(notdir $(LAYOUT_DB)) has no clock tree")
 
@@ -436,6 +437,14 @@ case-scan_shift_head_latch: $(SIM_NETLIST)
 	    --corner TT --out $(CASE_DIR)/scan_shift_head_latch
 	sed -i -f tests/cases/scan_shift_head_latch.sed $(CASE_DIR)/scan_shift_head_latch/netlist.v
 	$(call expect_failure,$(call scan_shift_command,$(CASE_DIR)/scan_shift_head_latch),$(CASE_DIR)/scan_shift_head_latch.log,SCAN SHIFT FAIL)
+
+# The group 3 shift clock cut at its test mux, which no RTL run can show,
+# since the chains exist only in the layout netlist.
+case-scan_shift_tap3_cut: $(SIM_NETLIST)
+	python3 -B scripts/scan_shift_sim.py --chains $(SCAN_CHAINS) --netlist $(SIM_NETLIST) \
+	    --corner TT --out $(CASE_DIR)/scan_shift_tap3_cut
+	sed -i -f tests/cases/scan_shift_tap3_cut.sed $(CASE_DIR)/scan_shift_tap3_cut/netlist.v
+	$(call expect_failure,$(call scan_shift_command,$(CASE_DIR)/scan_shift_tap3_cut),$(CASE_DIR)/scan_shift_tap3_cut.log,SCAN SHIFT FAIL)
 
 case-reset_x_skip_ctrl:
 	mkdir -p $(CASE_DIR)

@@ -3,6 +3,8 @@
 // Behavioural model of the 256x64 single-port macro
 // =============================================================================
 
+`include "models/macro_check.v"
+
 module fakeram_256x64 (
   input  wire        clk,
   input  wire        ce_in,
@@ -21,5 +23,11 @@ module fakeram_256x64 (
       else       rd_out          <= memory[addr_in];
     end
   end
+
+  // Clock checks
+  always @(posedge clk)
+    if (!macro_check::edge_allowed(ce_in) && macro_check::bad_edges <= 10)
+      $display("ERROR at %t: %m clk rose %0s", $realtime,
+               macro_check::clocks_stopped ? "in shift" : "with ce_in low");
 
 endmodule

@@ -3,6 +3,8 @@
 // Behavioural model of the 64x64 two-port register file
 // =============================================================================
 
+`include "models/macro_check.v"
+
 module fakeregfile_64x64 (
   input  wire        rclk,
   input  wire        wclk,
@@ -28,5 +30,16 @@ module fakeregfile_64x64 (
   always @(posedge rclk) begin
     if (ren_in) rdata_out <= memory[raddr_in];
   end
+
+  // Clock checks
+  always @(posedge rclk)
+    if (!macro_check::edge_allowed(ren_in) && macro_check::bad_edges <= 10)
+      $display("ERROR at %t: %m rclk rose %0s", $realtime,
+               macro_check::clocks_stopped ? "in shift" : "with ren_in low");
+
+  always @(posedge wclk)
+    if (!macro_check::edge_allowed(wen_in) && macro_check::bad_edges <= 10)
+      $display("ERROR at %t: %m wclk rose %0s", $realtime,
+               macro_check::clocks_stopped ? "in shift" : "with wen_in low");
 
 endmodule

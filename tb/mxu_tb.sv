@@ -1180,6 +1180,7 @@ module mxu_tb;
     ctrl_rst_n = 1'b1;
     ctrl_cycles(6);
     outputs_judged = 1'b1;
+    macro_check::accesses_judged = 1'b1;
   endtask
 
   task automatic wait_core_reset_seen(input bit level);
@@ -1997,6 +1998,7 @@ module mxu_tb;
     @(posedge test_clk);
     #1.0;
     scan_en = 1'b1;
+    macro_check::clocks_stopped = 1'b1;
     @(posedge test_clk);
     window_start = $realtime;
     repeat (300) begin
@@ -2005,6 +2007,7 @@ module mxu_tb;
       scan_in = draw_data();
     end
     window_end = $realtime;
+    macro_check::clocks_stopped = 1'b0;
     $display("FIGURE shift_window_start_ns %0d", $rtoi(window_start + 1.0));
     $display("FIGURE shift_window_end_ns %0d", $rtoi(window_end));
 
@@ -2096,6 +2099,8 @@ module mxu_tb;
       fail($sformatf("%0d of %0d load beats accepted", source_sent, source_total));
     if (sink_received != expected_total)
       fail($sformatf("%0d of %0d drain beats received", sink_received, expected_total));
+    if (macro_check::bad_edges != 0)
+      fail($sformatf("%0d macro clock edges without an access or in shift", macro_check::bad_edges));
     $display("INFO test %s seed %0d: %0d cycles, %0d load beats, %0d drain beats, %0d ring beats",
              test_name, seed, cycle, source_sent, sink_received, ring_beats_checked);
     if (error_count == 0)
