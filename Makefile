@@ -349,6 +349,7 @@ SIM_NETLIST         ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.v) $(CHECK
 SCAN_CORNERS        ?= TT SS FF
 DELAY_TABLE         := $(CHECK_DIR)/delay_line.txt
 MACRO_MODELS        := $(sort $(wildcard models/*.v))
+RESET_X_RTL         ?= $(RTL_FILES)
 CASE_DIR            := $(CHECK_DIR)/cases
 
 include tools/checks.mk
@@ -387,7 +388,7 @@ check-clock-trees:
 
 reset-x-check: $(SIM_NETLIST)
 	python3 -B scripts/sim_netlist.py $(SIM_NETLIST) $(CHECK_DIR)/reset_x/netlist.v
-	$(call bench_run,$(call reset_x_command,$(RTL_FILES)),$(CHECK_DIR)/reset_x/rtl.log,RESET X)
+	$(call bench_run,$(call reset_x_command,$(RESET_X_RTL)),$(CHECK_DIR)/reset_x/rtl.log,RESET X)
 	$(call bench_run,$(call reset_x_command,$(CHECK_DIR)/reset_x/netlist.v),$(CHECK_DIR)/reset_x/netlist.log,RESET X)
 
 # -----------------------------------------------------------------------------
@@ -889,7 +890,7 @@ ECO_LAYOUT_FILES   := $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH_NETLIST) $(ECO_DESI
 eco-checks: $(ECO_LAYOUT_FILES)
 	$(MAKE) --no-print-directory checks CHECK_DIR=$(ECO_CHECK_DIR) LAYOUT_DB=$(ECO_RESULTS)/6_final.odb \
 	    LAYOUT_SPEF=$(ECO_RESULTS)/6_final.spef SCAN_CHAINS=$(ECO_CHAINS) SIM_NETLIST=$(ECO_RESULTS)/6_final.v \
-	    RTL_FILES="$(ECO_RTL_FILES)"
+	    RESET_X_RTL="$(ECO_RTL_FILES)"
 
 signoff-eco: $(ECO_LAYOUT_FILES)
 	status=0; \
