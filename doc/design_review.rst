@@ -257,3 +257,52 @@ table.
        repair before anything else was tuned, and the hold buffers were
        classified and reduced at their cause.
      - routed trial (run 6), hold buffer classes and fixes (runs 7 to 11)
+
+5 Review of release 1.0
+=======================
+
+The review of release 1.0 found the cases below. They were settled in the
+testbench, the check cases and the documents, and the release 1.0 design is
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - The specification gave 24,354 synthesized cells and the README and
+       the recorded figures 24,344, without saying what either counts.
+     - low
+     - Both count the synthesized netlist of run 1: 24,354 instances, of
+       which 24,344 are standard cells (the sign-off figure
+       ``synth_cells``) and ten are the macros. The documents give the
+       standard cell count and name the instance count once.
+     - specification, sections 8.1 and 11
+   * - R16
+     - Mutants 105 of the default draw and 21 of the second leave a macro
+       clock running in shift, which the specification says is stopped,
+       and no test looked at the macro clock pins.
+     - medium
+     - The macro models count every clock edge without an access and every
+       edge while the testbench shifts, and the run fails on one. The
+       check runs on the RTL and on both netlists. Both mutants are caught.
+     - every testbench run, RTL and gate level
+   * - R17
+     - Mutant 11 of the second draw stops the group 3 shift clock, which
+       only the chains show, and the chains exist only in the layout.
+     - medium
+     - The sign-off mutant run simulates the RTL and cannot see it. A check
+       case cuts tap 3 at the group 3 test mux in a copy of the layout
+       netlist, and the scan shift simulation fails on it.
+     - ``case-scan_shift_tap3_cut`` in ``check-cases``
+   * - R18
+     - Mutants 6 and both 17s survive with no port effect.
+     - low
+     - No RTL test can show them. The reasons are listed with the known
+       weaknesses in the README.
+     - none, listed

@@ -11,7 +11,8 @@ drain port. A job runs one or more tiles with one K depth and one mode, set
 through AXI4-Lite registers on ctrl_clk. The block also passes the tile
 reduction ring from its west edge to its east edge through two register
 stages. This document gives everything that is seen at the ports and
-registers. The numerics of the results are given in the Ajman-MXU
+registers of release 1.1. Release 1.0 differs only in the drain stall event
+(section 9). The numerics of the results are given in the Ajman-MXU
 specification, section 5.
 
 A job runs as follows. Software writes CHUNKS, TILES and CONTROL.SIX_PASS, then
@@ -86,13 +87,14 @@ Every field not listed reads 0. Every RW field and every EVENTS bit resets to
 ======= ============ ====== ==================================================================
 Offset  Name         Access Fields
 ======= ============ ====== ==================================================================
-0x00    ID           RO     0x4D58_0102: "MX" in bits 31:16, version 1 in 15:8, COLS in 7:0
+0x00    ID           RO     0x4D58_0202: "MX" in bits 31:16, version 2 in 15:8, COLS in 7:0
 0x04    CONTROL      RW     bit 0 START (write 1 starts a job, reads 0), bit 4 SIX_PASS
 0x08    CHUNKS       RW     bits 7:0, K chunks per tile minus one (K = 16 x (CHUNKS + 1))
 0x0C    TILES        RW     bits 15:0, tiles per job minus one
 0x10    STATUS       RO     bit 0 BUSY, bit 1 CORE_IN_RESET, bit 2 DRAINING
-0x14    EVENTS       W1C    bit 0 DONE, bit 1 ABORTED, bit 2 TLAST_ERROR, bit 3 START_REJECTED
-0x18    IRQ_ENABLE   RW     bits 3:0, one enable per EVENTS bit
+0x14    EVENTS       W1C    bit 0 DONE, bit 1 ABORTED, bit 2 TLAST_ERROR, bit 3 START_REJECTED,
+                            bit 4 DRAIN_STALL
+0x18    IRQ_ENABLE   RW     bits 4:0, one enable per EVENTS bit
 0x1C    TILES_DONE   RO     bits 15:0, tiles drained in the current or last job
 ======= ============ ====== ==================================================================
 
@@ -112,6 +114,8 @@ EVENTS.DONE             The job's last drain beat has been accepted
 EVENTS.ABORTED          A core reset came while a job was running or a START was pending
 EVENTS.TLAST_ERROR      ``s_axis_tlast`` came early or was missing (section 5)
 EVENTS.START_REJECTED   START was written while BUSY or CORE_IN_RESET was set
+EVENTS.DRAIN_STALL      ``m_axis_tvalid`` has been high with ``m_axis_tready`` low for 4,096
+                        consecutive core_clk cycles
 TILES_DONE              Set to 0 when the core takes a job, incremented when a tile's last
                         drain beat is accepted, held after the job, cleared by a core reset
 ======================= =====================================================================
@@ -120,6 +124,15 @@ Events are sticky until written with 1, and ``irq`` is the registered OR of
 EVENTS AND IRQ_ENABLE, so it follows a change of either one ctrl_clk cycle
 later. When EVENTS.DONE reads 1, STATUS.BUSY of that job already reads 0. The
 fields allow up to 65,536 tiles per job and a K of up to 4,096.
+
+The drain stall count restarts from zero in every cycle in which
+``m_axis_tvalid`` is low or a beat is accepted. A stall of 4,095 cycles sets
+nothing, and one stall sets EVENTS.DRAIN_STALL once however long it lasts.
+The bit is set 2 or 3 core_clk cycles after the end of the 4,096th stall
+cycle, so a read whose handshake starts 4 core_clk cycles after it sees the
+bit. Clearing the bit during a stall leaves it clear for the rest of that
+stall, and a later stall sets it again. The event reaches the control side by
+the same handshake as DONE and TLAST_ERROR.
 
 3.3 Access rules
 ----------------
@@ -251,11 +264,14 @@ While the core domain is in reset:
   ends without ``tlast``, and its receiver discards it on EVENTS.ABORTED
 * START is rejected with EVENTS.START_REJECTED
 * TILES_DONE reads 0
+* the drain stall count restarts from zero
 * the accumulator contents are kept and are not visible at any port
 * the registers, the AXI4-Lite port and the ring work as usual
 
-A core event that the control side has not taken when the core reset comes is
-lost. This can only happen while the ctrl domain is in reset too.
+A core event (DONE, TLAST_ERROR or DRAIN_STALL) that the control side has not
+taken when the core reset comes is lost. With the ctrl domain running an event
+is taken within two core_clk cycles, so this happens mainly while the ctrl
+domain is in reset too.
 
 6.3 Control reset alone
 -----------------------
@@ -263,9 +279,10 @@ lost. This can only happen while the ctrl domain is in reset too.
 While the ctrl domain is in reset, every AXI4-Lite ready and valid output is 0
 and ``irq`` is 0. The registers return to their reset values. A running job
 continues with the configuration it copied at START, and the load, drain and
-ring ports work as usual. The core holds its DONE and TLAST_ERROR events until
-the control side acknowledges them, so a job that ends during the ctrl reset
-sets EVENTS.DONE after the reset ends. IRQ_ENABLE is then 0, so ``irq`` stays
+ring ports work as usual. The core holds its DONE, TLAST_ERROR and
+DRAIN_STALL events until the control side acknowledges them, so a job that
+ends during the ctrl reset sets EVENTS.DONE after the reset ends, and a drain
+stall that reaches 4,096 cycles during it sets EVENTS.DRAIN_STALL. IRQ_ENABLE is then 0, so ``irq`` stays
 low until software enables it. STATUS.BUSY after the reset shows whether the
 job is still running.
 
@@ -296,7 +313,8 @@ Core           START (AXI4-Lite)         Accepted once STATUS.CORE_IN_RESET read
                                          whose write handshake comes while the control side
                                          still sees the reset is rejected with START_REJECTED
 Ctrl           AXI4-Lite write or read   Handled as usual, with ready one cycle later, on the
-                                         reset values of the registers
+                                         reset values of the registers. The EVENTS bit of a
+                                         core event held through the reset may already read 1
 Ctrl           Load beat or drain        Unaffected by the ctrl reset
 ============== ========================= =========================================================
 
@@ -338,10 +356,32 @@ With ``test_mode`` at 0 the scan ports have no effect and ``scan_out`` is 0.
 ``scan_en`` is then ignored. It may change in any cycle, with ``test_clk``
 running or stopped, and no other port depends on it. With ``test_mode`` at 1
 every flop runs on ``test_clk``. While ``scan_en`` is 1 (shift) the functional
-ports carry no defined values and the ten macros get no clock. They are
-neither read nor written in shift and keep their contents. While ``scan_en``
+ports carry no defined values and the ten macros get no clock. Their clock
+pins (``clk`` of the operand macros, ``rclk`` and ``wclk`` of the accumulator
+macros) do not rise at any rising edge of ``test_clk`` at which ``scan_en`` is
+1, or at the tap edges that follow it, since each group takes ``scan_en`` on a
+falling edge of its tap. The macros are neither read nor written in shift and
+keep their contents. In functional operation a macro clock pin rises only in a
+cycle with an access, with ``ce_in``, ``ren_in`` or ``wen_in`` high. While ``scan_en``
 is 0 (capture) every group runs on the undelayed ``test_clk`` with its
 functional inputs and clock-gate enables, so the ring stages pass ``ring_in`` to
 ``ring_out`` in two ``test_clk`` cycles and hold their data while the valid bit
 is low. The other functional outputs carry no defined values in test mode. A
 functional job must start from both resets after test mode ends.
+
+9 Releases
+==========
+
+Release 1.1 adds the drain stall event and changes nothing else. The
+differences from release 1.0 are listed below.
+
+================ ============================== ==============================================
+Item             Release 1.0                    Release 1.1
+================ ============================== ==============================================
+ID               0x4D58_0102, version 1         0x4D58_0202, version 2
+EVENTS bit 4     Reads 0, a write has no        DRAIN_STALL, W1C (section 3.2)
+                 effect
+IRQ_ENABLE       Bits 3:0, bit 4 reads 0        Bits 4:0, bit 4 enables DRAIN_STALL
+Core reset       No stall count                 Restarts the drain stall count and drops a
+                                                stall event not yet taken
+================ ============================== ==============================================

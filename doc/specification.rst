@@ -427,9 +427,9 @@ Core area                          18,500 um2    (5,500 + 4,096) / 0.52
 Core outline                       202 x 92 um   height sqrt(18,500 / 2.2), width 2.2 x height
 ================================== ============= ============================================
 
-The synthesized design is about half the planned size, with 24,354 cells and
-3,511 um2 of standard cells (run 1), since ``COLS`` is at its maximum and no
-logic is added to reach a size. The core then needs about 14,630 um2 at 52%.
+The synthesized design is about half the planned size, with 24,344 standard
+cells of 3,511 um2 and the ten macros, 24,354 instances in all (run 1),
+since ``COLS`` is at its maximum and no logic is added to reach a size. The core then needs about 14,630 um2 at 52%.
 The packed north band (section 8.2) sets the core width at 179.226 um, and 302
 rows of 0.27 um set its height at 81.540 um. The outline is fixed as these
 dimensions and is not recomputed from the cell area.
@@ -630,12 +630,14 @@ Only ``COLS = 2`` meets the throughput of 8 products per cycle.
 
 The figures below come from the implementation runs, which are recorded in
 ``runs/``, from the testbench and from the floorplan IR runs. Each names the
-run that made it.
+run that made it. Cell counts are of standard cells. The synthesized netlist
+of run 1 holds 24,354 instances, the 24,344 standard cells that sign-off
+counts as ``synth_cells`` and the ten macros.
 
 ================================== =================== =============================================
 Figure                             Plan                Measured
 ================================== =================== =============================================
-Standard cell instances            48,000              24,354 synthesized (run 1), 31,459 placed
+Standard cell instances            48,000              24,344 synthesized (run 1), 31,459 placed
                                                        with taps, tree and hold buffers (run 12)
 Standard cell area                 5,500 um2           3,511 um2 synthesized (run 1), 4,630 um2
                                                        routed with the hold buffers (run 12)
@@ -653,3 +655,93 @@ Three-pass chunk cycles            3,072               3,072 (testbench run thre
 
 The macro timing and power behind these figures are estimates, because the
 macros have typical-only Liberty views.
+
+12 Release 1.1
+==============
+
+12.1 Change
+-----------
+
+Release 1.1 adds one function: the drain stall event of the Ajman-MXU
+interface, sections 3.1 and 3.2. Everything else behaves as in release 1.0.
+
+The drain unit counts the cycles in a row in which ``m_axis_tvalid`` is high
+and ``m_axis_tready`` low. The count has 13 bits and stops at 4,096, and it
+returns to zero in any cycle in which no beat is offered or a beat is taken.
+The 4,096th stall cycle sets a pending flag, which raises ``stall_event``, a
+level that the drain unit holds until the control registers acknowledge it, as
+the sequencer does for DONE and TLAST_ERROR. The control registers gain EVENTS
+bit 4, IRQ_ENABLE bit 4 and the acknowledge flop, and the ID reads version 2.
+A core reset clears the count, the flag and the level.
+
+12.2 ECO rule
+-------------
+
+Release 1.1 is a functional ECO on the signed-off database of release 1.0.
+The RTL, constraints and scripts of release 1.0 stay as they are, so ``make``
+still rebuilds that database. The RTL and testbench changes are patches in
+``eco/drain_stall``, which make applies to a copy of the sources under
+``build/``. The ECO is a scripted stage on the routed 1.0 database, and it
+has a sign-off configuration of its own, ``signoff/mxu-drain-stall.toml``,
+with the same limits, a frozen table and its own targets.
+
+12.3 Logic change
+-----------------
+
+The patched copy is synthesized with the frozen synthesis script. Synthesis
+keeps register names but restructures logic far from the change, so the
+change is not read from a netlist difference. ``scripts/eco_logic.py``
+simulates the frozen netlist, the patched netlist and the routed layout with
+the same random values on registers, ports and macro outputs, and takes a
+register, macro, clock gate or output as changed where the two netlists give
+it different values. A changed input is driven from a layout net whose fan-in
+has the same structure in the frozen netlist and the same values in the
+layout, and otherwise from cells copied from the patched netlist. The
+sign-off equivalence check proves the result against the patched netlist.
+
+The estimate before the layout work and the derived change are listed below.
+
+================================== ======================= =======================================
+Item                               Estimate                Derived
+================================== ======================= =======================================
+Flops added                        about 20                18: count 13, pending, event,
+                                                           acknowledge, EVENTS[4], IRQ_ENABLE[4]
+Logic cells added                  a few hundred at most   88
+Registers with a new fan-in        interrupt, read data    4: ``irq``, read data bits 4, 8 and 9
+Old cells left without a load      a few                   7, removed
+Registers kept by name             every one               6,142 of 6,142
+================================== ======================= =======================================
+
+12.4 Physical change
+--------------------
+
+``flow/eco_function.tcl`` applies the change to the routed 1.0 database with
+every start cell locked. Each new cell starts at the mean place of the cells
+that it connects to and is legalized on a free site, the fill cells having
+been taken out. The new flops become scan flops. Each takes the leaf of its
+group's clock tree whose buffer is nearest, and the nearest scan enable
+buffer of its group. All 18 lie in g3, whose share becomes 26.6%. Each new
+flop is stitched in after the nearest g3 flop whose successor is also in g3,
+so no lockup latch is needed, into a chain that stays within eight flops of
+the shortest. The wires of every net whose pins changed are taken up.
+
+The routing and the timing repair of every mode at SS and FF reuse the 1.0
+ECO scripts, with the start cells kept from sizing and removal, so the repair
+adds buffers and sizes new cells only. The flow's final steps then write the
+database, netlist, parasitics and GDS as the variant ``drain_stall``.
+
+12.5 Targets
+------------
+
+The ECO targets were set from the plan before its first layout run. They stand
+as goals in the sign-off configuration of release 1.1.
+
+================================== ============ ============================================
+Figure                             Target       Derivation
+================================== ============ ============================================
+Cells added                        at most 500  about 105 logic cells, up to 100 repair
+                                                buffers, up to 300 fill cells
+Cells moved                        0            start cells stay where they were routed
+Nets rerouted                      at most 1000 changed nets, new scan and clock loads,
+                                                repair nets and neighbours
+================================== ============ ============================================

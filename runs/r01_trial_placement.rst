@@ -26,7 +26,8 @@ The synthesis and placement figures are listed below.
 =============================  ==================================
 Item                           Value
 =============================  ==================================
-Synthesized cells              24,354 (6,142 registers)
+Synthesized cells              24,344 standard cells (6,142 registers)
+                               and 10 macros, 24,354 instances
 Synthesized cell area          3,511 um2, plus 4,096 um2 macros
 Placed cells                   27,913, plus 1,661 taps and endcaps
 Scan flops                     6,134 in 16 chains of 383 to 384
