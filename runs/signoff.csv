@@ -17,3 +17,21 @@ mxu,setup_slack_ns,0
 mxu,synth_cells,24344
 mxu,timed_endpoints,37355
 mxu,wire_length_um,272799
+mxu-drain-stall,bench_shift_window_end_ns,6604
+mxu-drain-stall,bench_shift_window_start_ns,5404
+mxu-drain-stall,bench_three_pass_chunk_cycles,3072
+mxu-drain-stall,bench_workload_window_end_ns,31614
+mxu-drain-stall,bench_workload_window_start_ns,574
+mxu-drain-stall,cell_area_um2,4644.65
+mxu-drain-stall,core_area_um2,14614.1
+mxu-drain-stall,die_area_um2,15182
+mxu-drain-stall,excepted_endpoints,58
+mxu-drain-stall,exceptions,17
+mxu-drain-stall,hold_slack_ns,0.006255
+mxu-drain-stall,max_delays_ns,3.75
+mxu-drain-stall,period_ns,1.25
+mxu-drain-stall,power_mw,43.0975
+mxu-drain-stall,setup_slack_ns,0
+mxu-drain-stall,synth_cells,24346
+mxu-drain-stall,timed_endpoints,37460
+mxu-drain-stall,wire_length_um,273687
