@@ -573,6 +573,7 @@ IR_TITLE_func      := functional six-pass
 IR_TITLE_shift     := scan shift
 IR_MAP_DIR         := $(HANDOFF_DIR)/ir
 IR_SUPPLY          := 0.70
+IR_START_DEF       ?=
 IR_WORKLOADS       := func shift
 IR_MAPS            := $(foreach workload,$(IR_WORKLOADS),$(foreach net,VDD VSS,$(IR_MAP_DIR)/mxu_$(workload)_$(net).txt))
 IR_DROP_FILES      := $(wildcard $(foreach workload,$(IR_WORKLOADS),$(addprefix $(IR_DIR_$(workload))/,VDD.voltage.csv VSS.voltage.csv)))
@@ -593,6 +594,7 @@ ir_map              = python3 -B scripts/ir_map.py --voltages $(call ir_source,$
                         --limits signoff/mxu.limits.toml --netlist $(HANDOFF_NETLIST) --def $(HANDOFF_DEF) \
                         --workload "$(IR_TITLE_$(1))" \
                         $(if $(call ir_estimated,$(1)),--estimate,--signoff-report $(IR_DIR_$(1))/../report.json) \
+                        $(if $(IR_START_DEF),--start-def $(IR_START_DEF)) \
                         --output $(IR_MAP_DIR)/mxu_$(1)_$(2).png > $(IR_MAP_DIR)/mxu_$(1)_$(2).txt \
                         && cat $(IR_MAP_DIR)/mxu_$(1)_$(2).txt
 
@@ -692,6 +694,7 @@ case-handoff_drop_layout: $(HANDOFF_STAMP)
 	$(call expect_failure,python3 -B scripts/ir_map.py --voltages $(IR_DIR_func)/VDD.voltage.csv --net VDD \
 	    --nominal $(IR_SUPPLY) --supply $(IR_SUPPLY) --limits signoff/mxu.limits.toml --def $(HANDOFF_DEF) \
 	    --workload "$(IR_TITLE_func)" --signoff-report $(HANDOFF_CASE_DIR)/report.json \
+	    $(if $(IR_START_DEF),--start-def $(IR_START_DEF)) \
 	    --output $(HANDOFF_CASE_DIR)/drop_layout.png,$(HANDOFF_CASE_DIR)/handoff_drop_layout.log,another layout)
 
 HANDOFF_CASES      := case-model_missing_arc case-handoff_pin_layer case-handoff_chain_length case-handoff_spef_net \
@@ -910,7 +913,7 @@ ECO_HANDOFF_DIR    := $(BUILD)/handoff-$(ECO_NAME)
 eco-handoff: $(ECO_LAYOUT_FILES)
 	$(MAKE) --no-print-directory $(HANDOFF_DIR)/mxu.lef
 	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
-	    IR_DIR_func=$(ECO_SIGNOFF)/ir IR_DIR_shift=$(ECO_SIGNOFF)-shift/ir
+	    IR_DIR_func=$(ECO_SIGNOFF)/ir IR_DIR_shift=$(ECO_SIGNOFF)-shift/ir IR_START_DEF=$(FLOW_RESULTS)/6_final.def
 	python3 -B scripts/compare_lef.py $(HANDOFF_DIR)/mxu.lef $(ECO_HANDOFF_DIR)/mxu.lef --macro $(TOP) \
 	    | tee $(ECO_HANDOFF_DIR)/lef_compare.log
 	$(call expect_failure,sed -f tests/cases/handoff_lef_pin.sed $(ECO_HANDOFF_DIR)/mxu.lef \

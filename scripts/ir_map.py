@@ -153,15 +153,24 @@ def read_voltages(path):
     return names, numpy.array(points)
 
 
-def check_layout(report_path, def_path):
+def file_digest(path):
+    with open(path, "rb") as stream:
+        return hashlib.file_digest(stream, "sha256").hexdigest()
+
+
+def check_layout(report_path, def_path, start_def):
     with open(report_path) as stream:
         inputs = json.load(stream).get("inputs", {})
+    # The run of an ECO also records the layout that the ECO started from.
     recorded = [digest for name, digest in inputs.items() if name.endswith(".def")]
+    if start_def:
+        start = file_digest(start_def)
+        if start not in recorded:
+            sys.exit(f"ir_map: the sign-off run of {report_path} started from another layout than {start_def}")
+        recorded.remove(start)
     if len(recorded) != 1:
         sys.exit(f"ir_map: {report_path} records {len(recorded)} DEF files, expected one")
-    with open(def_path, "rb") as stream:
-        digest = hashlib.file_digest(stream, "sha256").hexdigest()
-    if digest != recorded[0]:
+    if file_digest(def_path) != recorded[0]:
         sys.exit(f"ir_map: the sign-off run of {report_path} read another layout than {def_path}")
 
 
@@ -181,6 +190,7 @@ def main():
     parser.add_argument("--workload", required=True, help="workload name for the title")
     parser.add_argument("--estimate", action="store_true", help="mark the map as an estimate")
     parser.add_argument("--signoff-report", help="report.json of the sign-off run that wrote the voltages")
+    parser.add_argument("--start-def", help="DEF of the layout that an ECO started from, recorded in the same run")
     parser.add_argument("--bin", type=float, default=1.0, help="bin size, um")
     parser.add_argument("--scale", type=int, default=5, help="pixels per bin")
     parser.add_argument("--output", required=True)
@@ -188,7 +198,7 @@ def main():
 
     # Drop files of a sign-off run count only for the layout that the run read.
     if arguments.signoff_report:
-        check_layout(arguments.signoff_report, arguments.def_file)
+        check_layout(arguments.signoff_report, arguments.def_file, arguments.start_def)
 
     with open(arguments.limits, "rb") as stream:
         limit_pct = tomllib.load(stream)["limits"]["ir_drop_pct"]
