@@ -11,7 +11,10 @@ Ajman-MXU integration notes
 ========
 
 Ajman-MXU is delivered as one flat hard block, ``mxu``, of 181.386 by 83.700 um
-(15,182 um2) in ASAP7, release 1.0. It runs on the tile clock core_clk at 800 MHz, carries two stages of
+(15,182 um2) in ASAP7, release 1.1. Release 1.1 adds the drain stall event to
+release 1.0 as a functional ECO of the routed layout, with the same outline,
+pins and pin order, so a parent built on the 1.0 abstract takes the 1.1
+views unchanged. It runs on the tile clock core_clk at 800 MHz, carries two stages of
 the tile reduction ring from its west edge to its east edge, and takes its
 supply from the chip's bumps through an M8 and M9 mesh. The block contains ten
 SRAM macros and full scan on a staggered shift clock. Its ports and registers
@@ -27,9 +30,11 @@ are the vertical M9 straps of VDD and VSS over the whole die.
 2.1 Views
 ---------
 
-The views are written from the routed database of the signed-off run into
-``build/handoff`` by ``make handoff``. None of them is kept in the repository.
-They are listed below.
+The views of release 1.0 are written from the routed database of its
+signed-off run into ``build/handoff`` by ``make handoff``, and those of
+release 1.1 from the ECO layout into ``build/handoff-drain_stall`` by ``make
+eco-handoff``. None of them is kept in the repository. The files of each
+release are listed below.
 
 ============================== ===================================================================
 File                           Content
@@ -84,6 +89,8 @@ Target           Result
                  drop files of the maps, and the project's own checks
 ``handoff``      Every view of section 2.1, the model check and the read-back, recorded in
                  ``build/handoff/read_back.log``
+``eco-handoff``  The same for the release 1.1 layout in ``build/handoff-drain_stall``, and the
+                 comparison of its abstract with that of release 1.0 in outline and pins
 ================ =================================================================================
 
 The views follow the layout by a hash of its files, and the drop maps come
@@ -129,6 +136,30 @@ Model check, capture            1,297 ports (1,276 timed), worst difference 0.92
                                 0.75 ps (TT), 0.72 ps (FF)
 Drop maps                       from the sign-off drop files of run 12, both workloads
 =============================== ============================================================
+
+The read-back of the release 1.1 views (run 15) differs from that of release
+1.0 only where listed below.
+
+=============================== ============================================================
+Item                            Read-back of release 1.1
+=============================== ============================================================
+Abstract                        equal to that of release 1.0 in size and in all 1,300 pins
+                                (1,358 shapes), the supply straps included
+Chains                          16 walked in the layout, 6,152 scan flops, 15 lockup latches,
+                                no difference from the description
+Netlist, parasitics, SDC        worst slack at TT: func +305.7 ps setup and +14.8 ps hold,
+                                shift 0.0 and +14.8 ps, capture +103.8 and +14.8 ps
+Model check, func               worst difference 2.75 ps (SS), 0.99 ps (TT), 0.46 ps (FF)
+Model check, shift              worst difference 1.35 ps (SS), 0.96 ps (TT), 0.73 ps (FF)
+Model check, capture            worst difference 2.87 ps (SS), 1.07 ps (TT), 0.72 ps (FF)
+Drop maps                       from the sign-off drop files of run 15, both workloads:
+                                1.32% functional, 0.27% shift
+=============================== ============================================================
+
+The comparison of the abstracts was seen to fail on a copy with one pin
+shape of ``core_clk`` widened::
+
+  lef_pin_case: FAIL pin core_clk: {'shapes': [('M5', (90.672, 0.0, 90.696, 0.084))], ...
 
 3 Pin plan
 ==========
@@ -243,35 +274,38 @@ have no effect and ``scan_out`` is 0 in functional operation.
 6.2 Chains
 ----------
 
-There are 16 chains of 383 or 384 flops, 6,134 scan flops in all, with 15
-lockup latches (release 1.0). Each chain is listed below as recorded in
-``mxu_scan_chains.txt``.
+In release 1.0 there are 16 chains of 383 or 384 flops, 6,134 scan flops in
+all, with 15 lockup latches. Release 1.1 adds its 18 flops, all in g3, to
+chains 11 to 14 without a new lockup latch, which gives 6,152 scan flops in
+chains of 383 to 391. Each chain is listed below as recorded in
+``mxu_scan_chains.txt`` of each release.
 
-====== ======== ========== ============================================
-Chain  Length   Groups     Lockup latches
-====== ======== ========== ============================================
-0      383      g0         none
-1      383      g0         none
-2      384      g0         none
-3      383      g0, g1     one at the g0 to g1 crossing
-4      383      g1         one behind ``scan_in``
-5      384      g1         one behind ``scan_in``
-6      383      g1         one behind ``scan_in``
-7      384      g1, g2     one behind ``scan_in``, one at the crossing
-8      383      g2         one behind ``scan_in``
-9      383      g2         one behind ``scan_in``
-10     384      g2         one behind ``scan_in``
-11     383      g2, g3     one behind ``scan_in``, one at the crossing
-12     383      g3         one behind ``scan_in``
-13     384      g3         one behind ``scan_in``
-14     383      g3         one behind ``scan_in``
-15     384      g3         one behind ``scan_in``
-====== ======== ========== ============================================
+====== ======== ======== ========== ============================================
+Chain  1.0      1.1      Groups     Lockup latches
+====== ======== ======== ========== ============================================
+0      383      383      g0         none
+1      383      383      g0         none
+2      384      384      g0         none
+3      383      383      g0, g1     one at the g0 to g1 crossing
+4      383      383      g1         one behind ``scan_in``
+5      384      384      g1         one behind ``scan_in``
+6      383      383      g1         one behind ``scan_in``
+7      384      384      g1, g2     one behind ``scan_in``, one at the crossing
+8      383      383      g2         one behind ``scan_in``
+9      383      383      g2         one behind ``scan_in``
+10     384      384      g2         one behind ``scan_in``
+11     383      385      g2, g3     one behind ``scan_in``, one at the crossing
+12     383      386      g3         one behind ``scan_in``
+13     384      389      g3         one behind ``scan_in``
+14     383      391      g3         one behind ``scan_in``
+15     384      384      g3         one behind ``scan_in``
+====== ======== ======== ========== ============================================
 
 6.3 Stagger
 -----------
 
-The four groups hold 24.9, 24.3, 24.3 and 26.4% of the scan flops. In shift
+The four groups hold 24.9, 24.3, 24.3 and 26.4% of the scan flops (26.6% in
+g3 in release 1.1). In shift
 each group is clocked from its own tap of the delay line, which steps by
 200 ps at TT to spread the shift current. The tap delays measured after
 test_clk on the extracted layout of release 1.0 (``make measure-delay-line``)

@@ -13,7 +13,8 @@ Ajman-MXU runs
 Every run that decided something is listed below, with a record of its own.
 Runs 1 to 5 used the first outline (die 203.4 by 93.7 um, 41.3% starting
 utilization), and runs 6 on the outline fixed at RTL freeze (die 181.386 by
-83.700 um, 52.06%) with the chip's 50 um checkerboard of bumps.
+83.700 um, 52.06%) with the chip's 50 um checkerboard of bumps. Runs 13 to 15
+are release 1.1, the drain stall ECO on the routed database of release 1.0.
 Setup slack is at SS with 5% OCV and the functional uncertainty, hold is the
 worst of the SS and FF corners. "Flow" figures come from the layout flow's
 own timer with both corners loaded, "sign-off" figures from the sign-off
@@ -143,3 +144,33 @@ command on the extracted layout. Cell area counts standard cells only.
      - 0
      - 4,630
      - `r12_release_signoff.rst`
+   * - 13
+     - release 1.1 ECO on run 12, first edit
+     - routed, frozen and equivalence checks
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - `r13_drain_stall_eco.rst`
+   * - 14
+     - release 1.1 ECO, reused nets checked by value
+     - whole sign-off outside the function group
+     - +55.7 (sign-off, func SS)
+     - 0
+     - +6.3 (sign-off, func and capture FF)
+     - 0
+     - 0
+     - 4,645
+     - `r13_drain_stall_eco.rst`
+   * - 15
+     - releases 1.0 and 1.1, clean checkout of ``094e7e4``
+     - whole sign-off of both, recorded, release runs
+     - +55.8 (1.0), +55.7 (1.1), func SS
+     - 0
+     - +4.6 (1.0), +6.3 (1.1)
+     - 0
+     - 0
+     - 4,630 (1.0), 4,645 (1.1)
+     - `r15_release_1_1.rst`
