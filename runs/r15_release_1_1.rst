@@ -118,9 +118,9 @@ and ``images/r15_ir_shift_VDD.png``.
 The first hand-off of the ECO layout stopped at its drop maps: the
 functional run records the DEF of the start layout beside its own, and the
 map script took that as a run on two layouts. The map of an ECO layout now
-names its start layout, which is set aside where a run recorded it. Both
-hand-offs ran on the build of run 15 with that fix (commit ``b490ce3``),
-which changes no view.
+names its start layout, which is set aside where a run recorded it. The
+hand-off of the ECO layout ran on the build of run 15 with that fix (commit
+``b490ce3``), which changes no view. The 1.0 hand-off ran before it.
 
 5 Not checked
 =============
