@@ -132,7 +132,8 @@ The bit is set 2 or 3 core_clk cycles after the end of the 4,096th stall
 cycle, so a read whose handshake starts 4 core_clk cycles after it sees the
 bit. Clearing the bit during a stall leaves it clear for the rest of that
 stall, and a later stall sets it again. The event reaches the control side by
-the same handshake as DONE and TLAST_ERROR.
+the same handshake as DONE and TLAST_ERROR, and the core keeps one more stall
+event while the first waits for its acknowledge.
 
 3.3 Access rules
 ----------------
