@@ -58,6 +58,18 @@ FLOW_MAKE           = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 flow_step           = $(FLOW_MAKE) $(1)
 
+# The flow of a variant with settings, work folder and netlist of its own:
+# $(1) settings, $(2) work folder, $(3) variant, $(4) netlist.
+variant_flow_make   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                        DESIGN_CONFIG=$(CURDIR)/$(1) \
+                        WORK_HOME=$(2) \
+                        FLOW_VARIANT=$(3) \
+                        SDC_FILE=$(CURDIR)/$(FUNC_SDC) \
+                        SYNTH_NETLIST_FILES=$(CURDIR)/$(4) \
+                        OPENROAD_EXE=$(LAYPNR) \
+                        -o $(2)/results/asap7/$(TOP)/$(3)/1_2_yosys.v \
+                        -o $(2)/results/asap7/$(TOP)/$(3)/1_2_yosys.sdc
+
 # A script of flow/ in its own session: $(1) script, $(2) log, with the
 # settings that it reads passed in the environment before the call.
 define layout_script
