@@ -918,3 +918,63 @@ eco-handoff: $(ECO_LAYOUT_FILES)
 	    | tee $(ECO_HANDOFF_DIR)/lef_compare.log
 	$(call expect_failure,sed -f tests/cases/handoff_lef_pin.sed $(ECO_HANDOFF_DIR)/mxu.lef \
 	    | python3 -B scripts/compare_lef.py $(HANDOFF_DIR)/mxu.lef /dev/stdin --macro $(TOP),$(ECO_HANDOFF_DIR)/lef_pin_case.log,^FAIL pin core_clk)
+
+# =============================================================================
+# Release 1.2: power and area recovery, a layout of the release 1.1 netlist
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Release 1.2 diagnosis of the routed release 1.1 layout
+# -----------------------------------------------------------------------------
+
+# Hold cells of release 1.1 by class and by the step that put them in, the
+# clock arrivals at the paths that they pad, its power by class on both
+# workloads, and the mean clock arrivals at FF with one and two corners
+# loaded. The tables of the diagnosis record are taken from these files.
+DIAGNOSIS_DIR      := $(BUILD)/diagnosis
+DIAGNOSIS_STAGES   := post_cts:$(FLOW_RESULTS)/4_1_cts.odb global_route:$(FLOW_RESULTS)/5_1_grt.odb \
+                      eco:$(FLOW_RESULTS)/5_route.odb release_1_1:$(ECO_RESULTS)/6_final.odb
+DIAGNOSIS_ARRIVALS := func:SS:SLOW func:FF:FAST capture:SS:SLOW capture:FF:FAST shift:SS:SLOW shift:FF:FAST
+DIAGNOSIS_STEPS_func    := post_cts global_route func_SS func_FF
+DIAGNOSIS_STEPS_capture := capture_SS capture_FF release_1_1
+DIAGNOSIS_STEPS_shift   := shift_SS shift_FF
+
+.PHONY: hold-diagnosis
+
+hold-diagnosis: $(ECO_RESULTS)/6_final.def $(CHECK_SETTINGS_FILE)
+	mkdir -p $(DIAGNOSIS_DIR)
+	for stage in $(DIAGNOSIS_STAGES); do \
+	  NAMES_DATABASE=$${stage#*:} NAMES_FILE=$(DIAGNOSIS_DIR)/names_$${stage%%:*}.txt \
+	      $(call layout_script,scripts/instance_names.tcl,$(DIAGNOSIS_DIR)/names_$${stage%%:*}.log) || exit 1; \
+	done
+	split=$$(for step in $(ECO_STEPS); do \
+	  mode=$${step%:*}; corner=$${step#*:}; \
+	  count=$$(grep -h "RSZ-0032" $(ECO_DIR)/$${mode}_$$corner.log | grep -o "[0-9][0-9]*" | tail -1); \
+	  printf '%s_%s:%s,' $$mode $$(echo $$corner | sed 's/SLOW/SS/; s/FAST/FF/') $${count:-0}; \
+	done); \
+	. $(CHECK_SETTINGS_FILE) && python3 -B scripts/hold_cells.py --netlist $(ECO_RESULTS)/6_final.v --lef $$SC_LEF $$ADDITIONAL_LEFS \
+	    $(foreach stage,$(DIAGNOSIS_STAGES),--stage $(firstword $(subst :, ,$(stage)))=$(DIAGNOSIS_DIR)/names_$(firstword $(subst :, ,$(stage))).txt) \
+	    --split eco=$${split%,} --ends $(DIAGNOSIS_DIR)/classes.tsv > $(DIAGNOSIS_DIR)/hold_cells.txt \
+	    || { cat $(DIAGNOSIS_DIR)/hold_cells.txt; false; }
+	cat $(DIAGNOSIS_DIR)/hold_cells.txt
+	. $(ECO_WORK)/settings.sh && for run in $(DIAGNOSIS_ARRIVALS); do \
+	  mode=$${run%%:*}; rest=$${run#*:}; label=$${rest%:*}; corner=$${rest#*:}; \
+	  case $$mode in func) steps="$(DIAGNOSIS_STEPS_func)";; capture) steps="$(DIAGNOSIS_STEPS_capture)";; *) steps="$(DIAGNOSIS_STEPS_shift)";; esac; \
+	  ARRIVAL_LIBS="$$(eval echo \$$$${corner}_LIB_FILES)" ARRIVAL_DATABASE=$(ECO_RESULTS)/6_final.odb \
+	  ARRIVAL_SPEF=$(ECO_RESULTS)/6_final.spef ARRIVAL_SDC=constraints/mxu_$$mode.sdc ARRIVAL_STEPS="$$steps" \
+	  ARRIVAL_CLASSES=$(DIAGNOSIS_DIR)/classes.tsv ARRIVAL_MODE=$$mode ARRIVAL_CORNER=$$label \
+	      $(call layout_script,scripts/hold_arrivals.tcl,$(DIAGNOSIS_DIR)/arrivals_$${mode}_$$label.log) || exit 1; \
+	done
+	grep -h "^ARRIVAL" $(DIAGNOSIS_DIR)/arrivals_*.log | tee $(DIAGNOSIS_DIR)/arrivals.txt
+	python3 -B scripts/power_classes.py --instances $(ECO_SIGNOFF)/power/instances.tsv --macro-added-mw 6.0 \
+	    --figure-mw $$(python3 -c "import json; print(json.load(open('$(ECO_SIGNOFF)/report.json'))['figures']['power_mw'])") \
+	    --title "of release 1.1, six-pass window" | tee $(DIAGNOSIS_DIR)/power.txt
+	python3 -B scripts/power_classes.py --instances $(ECO_SIGNOFF)-shift/power/instances.tsv \
+	    --figure-mw $$(python3 -c "import json; print(json.load(open('$(ECO_SIGNOFF)-shift/report.json'))['figures']['power_mw'])") \
+	    --title "of release 1.1, shift window" | tee -a $(DIAGNOSIS_DIR)/power.txt
+	. $(ECO_WORK)/settings.sh && for loaded in one two; do \
+	  if [ $$loaded = two ]; then export LATENCY_SLOW_LIBS="$$SLOW_LIB_FILES"; else unset LATENCY_SLOW_LIBS; fi; \
+	  LATENCY_LIBS="$$FAST_LIB_FILES" LATENCY_DATABASE=$(ECO_RESULTS)/6_final.odb LATENCY_SPEF=$(ECO_RESULTS)/6_final.spef LATENCY_SDC=constraints/mxu_func.sdc \
+	      $(call layout_script,scripts/corner_latency.tcl,$(DIAGNOSIS_DIR)/latency_$$loaded.log) || exit 1; \
+	done
+	grep -h "^LATENCY" $(DIAGNOSIS_DIR)/latency_*.log | tee $(DIAGNOSIS_DIR)/latency.txt
