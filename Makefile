@@ -262,6 +262,7 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-recovery || status=1; \
 	exit $$status
 
 signoff-base: $(FLOW_RESULTS)/6_final.gds signoff/mxu.sources.toml signoff/mxu.offsets.toml
@@ -923,6 +924,143 @@ eco-handoff: $(ECO_LAYOUT_FILES)
 # Release 1.2: power and area recovery, a layout of the release 1.1 netlist
 # =============================================================================
 
+# The release 1.1 netlist goes through the flow as a variant with settings,
+# hooks and a build folder of its own. Up to global placement its settings
+# are those of release 1.0, except that its pins are fixed where release 1.0
+# placed them.
+RECOVERY_NAME      := recovery
+RECOVERY_CONFIG    := flow/recovery.mk
+RECOVERY_NETLIST   := $(ECO_SYNTH_NETLIST)
+RECOVERY_WORK      := $(CURDIR)/$(BUILD)/$(RECOVERY_NAME)
+RECOVERY_FLOW_WORK := $(RECOVERY_WORK)/flow
+RECOVERY_RESULTS   := $(RECOVERY_FLOW_WORK)/results/asap7/$(TOP)/$(RECOVERY_NAME)
+RECOVERY_BACKEND   := $(RECOVERY_WORK)/backend
+
+recovery_step       = $(call variant_flow_make,$(RECOVERY_CONFIG),$(RECOVERY_FLOW_WORK),$(RECOVERY_NAME),$(RECOVERY_NETLIST)) $(1)
+
+.PHONY: recovery-floorplan recovery-place recovery-cts recovery-grt recovery-route recovery-final
+
+# -----------------------------------------------------------------------------
+# Release 1.2 floorplan and placement
+# -----------------------------------------------------------------------------
+
+recovery-floorplan: $(RECOVERY_RESULTS)/2_floorplan.odb
+
+$(RECOVERY_RESULTS)/1_synth.odb: $(RECOVERY_NETLIST) $(FUNC_SDC) $(FLOW_CONFIG) $(RECOVERY_CONFIG)
+	mkdir -p $(RECOVERY_RESULTS)
+	cp $(RECOVERY_NETLIST) $(RECOVERY_RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RECOVERY_RESULTS)/1_2_yosys.sdc
+	$(call recovery_step,do-1_synth)
+
+$(RECOVERY_RESULTS)/2_1_floorplan.odb: $(RECOVERY_RESULTS)/1_synth.odb flow/floorplan.tcl flow/scan_insert.tcl flow/pins.tcl
+	$(call recovery_step,do-2_1_floorplan)
+
+$(RECOVERY_RESULTS)/2_2_floorplan_macro.odb: $(RECOVERY_RESULTS)/2_1_floorplan.odb
+	$(call recovery_step,do-2_2_floorplan_macro)
+
+$(RECOVERY_RESULTS)/2_3_floorplan_tapcell.odb: $(RECOVERY_RESULTS)/2_2_floorplan_macro.odb flow/clock_root.tcl
+	$(call recovery_step,do-2_3_floorplan_tapcell)
+
+$(RECOVERY_RESULTS)/2_floorplan.odb: $(RECOVERY_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl
+	$(call recovery_step,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
+
+recovery-place: $(RECOVERY_RESULTS)/3_place.odb
+
+$(RECOVERY_RESULTS)/3_1_place_gp_skip_io.odb: $(RECOVERY_RESULTS)/2_floorplan.odb
+	$(call recovery_step,do-3_1_place_gp_skip_io)
+
+$(RECOVERY_RESULTS)/3_2_place_iop.odb: $(RECOVERY_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_RESULTS)/3_2_place_iop.odb flow/recovery_pins.tcl
+	$(call recovery_step,do-3_2_place_iop)
+
+$(RECOVERY_RESULTS)/3_3_place_gp.odb: $(RECOVERY_RESULTS)/3_2_place_iop.odb flow/scan_stitch.tcl
+	$(call recovery_step,do-3_3_place_gp)
+
+$(RECOVERY_RESULTS)/3_4_place_resized.odb: $(RECOVERY_RESULTS)/3_3_place_gp.odb
+	$(call recovery_step,do-3_4_place_resized)
+
+$(RECOVERY_RESULTS)/3_place.odb: $(RECOVERY_RESULTS)/3_4_place_resized.odb flow/detail_place.tcl
+	$(call recovery_step,do-3_5_place_dp do-3_place do-3_place.sdc)
+
+# -----------------------------------------------------------------------------
+# Release 1.2 clock tree and routing
+# -----------------------------------------------------------------------------
+
+recovery-cts: $(RECOVERY_RESULTS)/4_cts.odb
+
+$(RECOVERY_RESULTS)/4_1_cts.odb: $(RECOVERY_RESULTS)/3_place.odb flow/cts.tcl flow/recovery_cts.tcl
+	$(call recovery_step,do-4_1_cts)
+
+$(RECOVERY_RESULTS)/4_cts.odb: $(RECOVERY_RESULTS)/4_1_cts.odb
+	$(call recovery_step,do-4_cts)
+
+recovery-grt: $(RECOVERY_RESULTS)/5_1_grt.odb
+
+$(RECOVERY_RESULTS)/5_1_grt.odb: $(RECOVERY_RESULTS)/4_cts.odb flow/global_route.tcl
+	$(call recovery_step,do-5_1_grt)
+
+$(RECOVERY_RESULTS)/5_2_route.odb: $(RECOVERY_RESULTS)/5_1_grt.odb
+	$(call recovery_step,do-5_2_route)
+
+# The routed database goes through the timing repair of each mode at each
+# corner, as in release 1.0, with a hold margin that keeps the hold goal of
+# release 1.2.
+RECOVERY_ECO_DIR   := $(RECOVERY_BACKEND)/eco
+RECOVERY_ECO_ENV    = . $(RECOVERY_ECO_DIR)/settings.sh && \
+                      ECO_FILL_CELLS="$$FILL_CELLS" ECO_DONT_USE="$$DONT_USE_CELLS" \
+                      ECO_REPORTS=$(RECOVERY_ECO_DIR) ECO_HOLD_MARGIN=5 \
+                      MXU_FLOW=$(CURDIR)/flow MXU_CONSTRAINTS=$(CURDIR)/constraints \
+                      PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+
+# Input port buffers are sized for hold first, the mode and corner that
+# miss most first.
+RECOVERY_PORT_STEPS := capture:FAST func:FAST capture:SLOW func:SLOW
+
+recovery-route: $(RECOVERY_RESULTS)/5_route.odb
+
+$(RECOVERY_RESULTS)/5_route.odb: $(RECOVERY_RESULTS)/5_2_route.odb flow/recovery_eco.tcl flow/eco_route.tcl flow/recovery_port_hold.tcl \
+        $(wildcard constraints/*.sdc)
+	$(call recovery_step,do-5_3_fillcell do-5_route.sdc)
+	mkdir -p $(RECOVERY_ECO_DIR)
+	$(call variant_flow_make,$(RECOVERY_CONFIG),$(RECOVERY_FLOW_WORK),$(RECOVERY_NAME),$(RECOVERY_NETLIST)) $(addprefix print-,$(ECO_SETTINGS)) \
+	    | sed -n "s/^\([A-Z0-9_]*\): \(.*\)$$/export \1='\2'/p" > $(RECOVERY_ECO_DIR)/settings.sh
+	cp $(RECOVERY_RESULTS)/5_3_fillcell.odb $(RECOVERY_ECO_DIR)/eco.odb
+	for step in $(RECOVERY_PORT_STEPS); do \
+	  mode=$${step%:*}; corner=$${step#*:}; name=ports_$${mode}_$$corner; \
+	  $(RECOVERY_ECO_ENV) ECO_LIBS="$$(eval echo \$$$${corner}_LIB_FILES)" ECO_MODE=$$mode ECO_CORNER=$$corner \
+	  ECO_INPUT=$(RECOVERY_ECO_DIR)/eco.odb ECO_OUTPUT=$(RECOVERY_ECO_DIR)/eco_placed.odb \
+	      $(call layout_script,flow/recovery_port_hold.tcl,$(RECOVERY_ECO_DIR)/$$name.log) || exit 1; \
+	  $(RECOVERY_ECO_ENV) ECO_LIBS="$$SLOW_LIB_FILES" ECO_INPUT=$(RECOVERY_ECO_DIR)/eco_placed.odb ECO_OUTPUT=$(RECOVERY_ECO_DIR)/eco.odb \
+	      $(call layout_script,flow/eco_route.tcl,$(RECOVERY_ECO_DIR)/$${name}_route.log) || exit 1; \
+	  grep -E "^ECO .*(sized|wires)" $(RECOVERY_ECO_DIR)/$$name.log; \
+	  grep -E "DRT-0199" $(RECOVERY_ECO_DIR)/$${name}_route.log | tail -1; \
+	done
+	for step in $(ECO_STEPS); do \
+	  mode=$${step%:*}; corner=$${step#*:}; name=$${mode}_$$corner; \
+	  $(RECOVERY_ECO_ENV) ECO_LIBS="$$(eval echo \$$$${corner}_LIB_FILES)" ECO_MODE=$$mode ECO_CORNER=$$corner \
+	  ECO_INPUT=$(RECOVERY_ECO_DIR)/eco.odb ECO_OUTPUT=$(RECOVERY_ECO_DIR)/eco_placed.odb \
+	      $(call layout_script,flow/recovery_eco.tcl,$(RECOVERY_ECO_DIR)/$$name.log) || exit 1; \
+	  cp $(RECOVERY_ECO_DIR)/eco_placed.odb $(RECOVERY_ECO_DIR)/$${name}_placed.odb; \
+	  $(RECOVERY_ECO_ENV) ECO_LIBS="$$SLOW_LIB_FILES" ECO_INPUT=$(RECOVERY_ECO_DIR)/eco_placed.odb ECO_OUTPUT=$(RECOVERY_ECO_DIR)/eco.odb \
+	      $(call layout_script,flow/eco_route.tcl,$(RECOVERY_ECO_DIR)/$${name}_route.log) || exit 1; \
+	  echo "$$name: $$(grep -E 'RSZ-0032|wires of' $(RECOVERY_ECO_DIR)/$$name.log | tr '\n' ' ')"; \
+	  grep -E "DRT-0199" $(RECOVERY_ECO_DIR)/$${name}_route.log | tail -1; \
+	done
+	cp $(RECOVERY_ECO_DIR)/eco.odb $@
+
+# -----------------------------------------------------------------------------
+# Release 1.2 final database and layout
+# -----------------------------------------------------------------------------
+
+recovery-final: $(RECOVERY_RESULTS)/6_final.gds
+
+$(RECOVERY_RESULTS)/6_final.def: $(RECOVERY_RESULTS)/5_route.odb flow/final.tcl
+	$(call recovery_step,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+
+$(RECOVERY_RESULTS)/6_final.gds: $(RECOVERY_RESULTS)/6_final.def
+	$(call recovery_step,do-gds)
+
+$(RECOVERY_RESULTS)/6_final.odb: $(RECOVERY_RESULTS)/6_final.def
+
 # -----------------------------------------------------------------------------
 # Release 1.2 diagnosis of the routed release 1.1 layout
 # -----------------------------------------------------------------------------
@@ -978,3 +1116,113 @@ hold-diagnosis: $(ECO_RESULTS)/6_final.def $(CHECK_SETTINGS_FILE)
 	      $(call layout_script,scripts/corner_latency.tcl,$(DIAGNOSIS_DIR)/latency_$$loaded.log) || exit 1; \
 	done
 	grep -h "^LATENCY" $(DIAGNOSIS_DIR)/latency_*.log | tee $(DIAGNOSIS_DIR)/latency.txt
+
+# The registers at the scan ports follow the chains of release 1.2.
+recovery-offsets: signoff/mxu-recovery.offsets.toml
+
+signoff/mxu-recovery.offsets.toml: $(RECOVERY_RESULTS)/3_place.odb scripts/scan_offsets.py
+	python3 -B scripts/scan_offsets.py $(RECOVERY_RESULTS)/mxu_scan_chains.txt $@
+
+# -----------------------------------------------------------------------------
+# Release 1.2 sign-off, checks and views
+# -----------------------------------------------------------------------------
+
+# The release 1.2 layout goes through the sign-off run of each workload and
+# the own checks. Its clock trees are judged with the ring input stage as a
+# tree of its own, and its hold cells are counted by class against the
+# release's goals.
+RECOVERY_CHECK_DIR := $(BUILD)/checks-recovery
+RECOVERY_SIGNOFF   := $(BUILD)/signoff/mxu-recovery
+RECOVERY_CHAINS    := $(RECOVERY_RESULTS)/mxu_scan_chains.txt
+RECOVERY_LAYOUT_FILES := $(RECOVERY_RESULTS)/6_final.gds $(ECO_SYNTH_NETLIST) $(ECO_DESIGN) signoff/mxu.sources.toml \
+                      signoff/mxu-recovery.offsets.toml
+HOLD_CELL_LIMITS   := --max-total 600 --max-class "ring inputs=100"
+HOLD_CELL_COUNT     = . $(CHECK_SETTINGS_FILE) && python3 -B scripts/hold_cells.py --lef $$SC_LEF $$ADDITIONAL_LEFS
+
+.PHONY: signoff-recovery recovery-checks recovery-clock-trees recovery-hold-cells recovery-hold-cell-cases \
+        recovery-handoff
+
+recovery-checks: $(RECOVERY_LAYOUT_FILES)
+	status=0; \
+	$(MAKE) --no-print-directory check-floorplan measure-delay-line scan-shift-sim reset-x-check \
+	    CHECK_DIR=$(RECOVERY_CHECK_DIR) LAYOUT_DB=$(RECOVERY_RESULTS)/6_final.odb LAYOUT_SPEF=$(RECOVERY_RESULTS)/6_final.spef \
+	    SCAN_CHAINS=$(RECOVERY_CHAINS) SIM_NETLIST=$(RECOVERY_RESULTS)/6_final.v RESET_X_RTL="$(ECO_RTL_FILES)" || status=1; \
+	$(MAKE) --no-print-directory recovery-clock-trees || status=1; \
+	$(MAKE) --no-print-directory recovery-hold-cells || status=1; \
+	$(MAKE) --no-print-directory recovery-hold-cell-cases || status=1; \
+	exit $$status
+
+recovery-clock-trees: $(RECOVERY_RESULTS)/6_final.odb flow/recovery_clock_report.tcl
+	mkdir -p $(RECOVERY_CHECK_DIR)/clock_trees
+	status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CLOCK_CORNER=$$corner CLOCK_DATABASE=$(RECOVERY_RESULTS)/6_final.odb \
+	  CLOCK_SDC=$(FUNC_SDC) CLOCK_SPEF=$(RECOVERY_RESULTS)/6_final.spef \
+	      $(call layout_script,flow/recovery_clock_report.tcl,$(RECOVERY_CHECK_DIR)/clock_trees/$$corner.log) || status=1; \
+	  sed -n '/^Clock trees at/,/^$$/p' $(RECOVERY_CHECK_DIR)/clock_trees/$$corner.log; \
+	  grep -E '^(PASS|FAIL) |^CLOCK TREES' $(RECOVERY_CHECK_DIR)/clock_trees/$$corner.log; \
+	done; \
+	exit $$status
+
+recovery-hold-cells: $(RECOVERY_RESULTS)/6_final.def $(CHECK_SETTINGS_FILE)
+	mkdir -p $(RECOVERY_CHECK_DIR)
+	$(HOLD_CELL_COUNT) --netlist $(RECOVERY_RESULTS)/6_final.v $(HOLD_CELL_LIMITS) \
+	    > $(RECOVERY_CHECK_DIR)/hold_cells.txt || { cat $(RECOVERY_CHECK_DIR)/hold_cells.txt; false; }
+	cat $(RECOVERY_CHECK_DIR)/hold_cells.txt
+
+# The count must fail on the release 1.1 layout, which is over both goals,
+# and on a netlist with a hold cell whose input has no driver.
+recovery-hold-cell-cases: $(RECOVERY_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $(CHECK_SETTINGS_FILE)
+	mkdir -p $(RECOVERY_CHECK_DIR)/cases
+	$(call expect_failure,$(HOLD_CELL_COUNT) --netlist $(ECO_RESULTS)/6_final.v $(HOLD_CELL_LIMITS),$(RECOVERY_CHECK_DIR)/cases/hold_cells_release_1_1.log,^FAIL total)
+	sed -f tests/cases/hold_cells_open_input.sed $(RECOVERY_RESULTS)/6_final.v > $(RECOVERY_CHECK_DIR)/cases/hold_cells_open_input.v
+	$(call expect_failure,$(HOLD_CELL_COUNT) --netlist $(RECOVERY_CHECK_DIR)/cases/hold_cells_open_input.v $(HOLD_CELL_LIMITS),$(RECOVERY_CHECK_DIR)/cases/hold_cells_open_input.log,^FAIL unclassified)
+
+signoff-recovery: $(RECOVERY_LAYOUT_FILES)
+	status=0; \
+	signoff run signoff/mxu-recovery.toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) --out $(RECOVERY_SIGNOFF) || status=1; \
+	signoff run signoff/mxu-recovery-shift.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(RECOVERY_SIGNOFF)-shift || status=1; \
+	$(MAKE) --no-print-directory recovery-checks || status=1; \
+	exit $$status
+
+# Views of release 1.2, whose abstract must equal that of release 1.0 in its
+# outline and pins.
+RECOVERY_HANDOFF_DIR := $(BUILD)/handoff-$(RECOVERY_NAME)
+
+recovery-handoff: $(RECOVERY_LAYOUT_FILES)
+	$(MAKE) --no-print-directory $(HANDOFF_DIR)/mxu.lef
+	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(RECOVERY_RESULTS) HANDOFF_DIR=$(RECOVERY_HANDOFF_DIR) \
+	    IR_DIR_func=$(RECOVERY_SIGNOFF)/ir IR_DIR_shift=$(RECOVERY_SIGNOFF)-shift/ir IR_START_DEF=$(ECO_RESULTS)/6_final.def
+	python3 -B scripts/compare_lef.py $(HANDOFF_DIR)/mxu.lef $(RECOVERY_HANDOFF_DIR)/mxu.lef --macro $(TOP) \
+	    | tee $(RECOVERY_HANDOFF_DIR)/lef_compare.log
+	$(call expect_failure,sed -f tests/cases/handoff_lef_pin.sed $(RECOVERY_HANDOFF_DIR)/mxu.lef \
+	    | python3 -B scripts/compare_lef.py $(HANDOFF_DIR)/mxu.lef /dev/stdin --macro $(TOP),$(RECOVERY_HANDOFF_DIR)/lef_pin_case.log,^FAIL pin core_clk)
+
+# -----------------------------------------------------------------------------
+# Release 1.2 in continuous integration
+# -----------------------------------------------------------------------------
+
+# Release 1.2 fixes its pins before global placement, unlike release 1.0, so
+# its variant runs through global placement in continuous integration, with
+# the constraint, macro and supply check, the early sign-off and the
+# floorplan and scan check on the placed database.
+RECOVERY_GLOBAL_PLACED := $(RECOVERY_RESULTS)/3_3_place_gp.odb
+RECOVERY_PLACED_DEF    := $(BUILD)/ci/recovery_3_3_place_gp.def
+
+.PHONY: recovery-place-gp recovery-check-placed recovery-signoff-early recovery-check-floorplan
+
+recovery-place-gp: $(RECOVERY_GLOBAL_PLACED)
+
+recovery-check-placed: $(RECOVERY_GLOBAL_PLACED)
+	$(call placed_check,$(RECOVERY_GLOBAL_PLACED),$(FUNC_SDC),$(BUILD)/ci/recovery_check_placed.log)
+
+$(RECOVERY_PLACED_DEF): $(RECOVERY_GLOBAL_PLACED)
+	mkdir -p $(dir $@)
+	$(call write_layout_def,$<,$@)
+
+recovery-signoff-early: $(RECOVERY_PLACED_DEF) signoff/mxu-recovery.offsets.toml $(ECO_DESIGN)
+	signoff run signoff/mxu-recovery.toml --early $(RECOVERY_PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-early-recovery
+
+recovery-check-floorplan: $(RECOVERY_GLOBAL_PLACED) $(CHECK_SETTINGS_FILE)
+	$(MAKE) --no-print-directory check-floorplan CHECK_DIR=$(BUILD)/ci/checks-recovery LAYOUT_DB=$(RECOVERY_GLOBAL_PLACED) \
+	    SCAN_CHAINS=$(RECOVERY_CHAINS)
