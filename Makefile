@@ -255,8 +255,11 @@ signoff/mxu.offsets.toml: $(FLOW_RESULTS)/3_place.odb scripts/scan_offsets.py
 # One whole run at a time, the functional workload first, then the shift
 # workload's power and drop (all else in that variant equals the first run),
 # then the project's own checks. Every part runs even after a failure.
-# SIGNOFF_RECORD=1 writes the figures of the first run to runs/signoff.csv.
+# SIGNOFF_RECORD=1 writes the figures of the first run to runs/signoff.csv,
+# and SIGNOFF_RECORD_RECOVERY=1 those of release 1.2 alone, so that the
+# other releases are held to their recorded figures.
 SIGNOFF_RECORD     ?=
+SIGNOFF_RECORD_RECOVERY ?=
 
 signoff:
 	status=0; \
@@ -1180,7 +1183,8 @@ recovery-hold-cell-cases: $(RECOVERY_RESULTS)/6_final.def $(ECO_RESULTS)/6_final
 
 signoff-recovery: $(RECOVERY_LAYOUT_FILES)
 	status=0; \
-	signoff run signoff/mxu-recovery.toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) --out $(RECOVERY_SIGNOFF) || status=1; \
+	signoff run signoff/mxu-recovery.toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD)$(SIGNOFF_RECORD_RECOVERY),--record) \
+	    --out $(RECOVERY_SIGNOFF) || status=1; \
 	signoff run signoff/mxu-recovery-shift.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(RECOVERY_SIGNOFF)-shift || status=1; \
 	$(MAKE) --no-print-directory recovery-checks || status=1; \
 	exit $$status

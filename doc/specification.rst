@@ -745,3 +745,87 @@ Cells moved                        0            start cells stay where they were
 Nets rerouted                      at most 1000 changed nets, new scan and clock loads,
                                                 repair nets and neighbours
 ================================== ============ ============================================
+
+13 Release 1.2
+==============
+
+13.1 Purpose
+------------
+
+Release 1.2 has the function of release 1.1, from the same RTL and the same
+synthesis, in a new layout with the outline, pins and pin order of releases
+1.0 and 1.1, so its abstract replaces theirs unchanged. It takes out the hold
+cells of release 1.1 at their causes, to use less power and area.
+
+13.2 Build rule
+---------------
+
+The release 1.1 netlist goes through the flow as the variant ``recovery``,
+with its own settings (``flow/recovery.mk``) and build folder
+(``build/recovery``). It shares every release 1.0 script that it does not
+change: floorplan, scan insertion and stitching, pin constraints, power grid,
+clock root, detailed placement, tree preparation and the routing of repair
+steps. Its own hooks and settings are listed below.
+
+============================== ==============================================================
+Hook or setting                Change from release 1.0
+============================== ==============================================================
+``recovery_pins.tcl``          Fixes every signal pin where the release 1.0 flow placed it
+``recovery_cts.tcl``           Macro clock buffers, ring input clock, common delay (13.3)
+``CTS_ARGS``                   The tree builder sizes its buffers from BUFx4f to BUFx12f
+``HOLD_SLACK_MARGIN``          -0.01 ps after the tree and at global route (13.4)
+``recovery_port_hold.tcl``     Input port buffers sized to hold buffers after routing (13.4)
+``recovery_eco.tcl``           Routed repair at a 5 ps hold margin, missed ends only, and
+                               shift outputs held to the latest register near the mean
+``recovery_clock_report.tcl``  Judges the ring input stage as a tree of its own
+============================== ==============================================================
+
+13.3 Clock schedule
+-------------------
+
+Behind the tree, every clock pin of the block stays behind the root muxes, so
+the functional and the test clock pass the same buffers and the shift
+stagger stays as drawn. The schedule is listed below.
+
+========================== ===================================================== ==========================
+Sinks                      Clock path from the group's root mux                  Aim
+========================== ===================================================== ==========================
+Macro clock gates          BUFx24 beside the mux, then a BUFx12f in the middle   lead the registers that
+                           of each run of gates within 40 um                     drive the macros at FF
+Ring input stage (512      BUFx24 beside the mux, a BUFx24 in the middle of the  25 ps ahead of the mean
+flops behind 8 gates)      ring column, a BUFx12f beside each run of gates       at FF, at most 50 ps at
+                           within 12 um; leaf buffers inside the ring column     SS (clocks check: 62.5)
+Every other register       Common delay buffer (BUFx4) behind the mux, then the  the mean arrival
+                           balance buffers and the group tree
+========================== ===================================================== ==========================
+
+The number of common delay buffers is chosen by the hook: it adds one while
+the ring registers lag the 25 ps lead at FF and one more would not take their
+lead at SS past 50 ps. The ring column is a placement region that keeps
+every other cell out, so every buffer of the ring clock joins its group. The
+load stream entries stay on their tree, since their early clock moved the
+padding onto the load unit's own paths.
+
+13.4 Hold repair
+----------------
+
+The margins of each repair step and their reasons are listed below.
+
+============================== ============ ===========================================================
+Step                           Margin       Reason
+============================== ============ ===========================================================
+After the tree, global route   -0.01 ps     The layout tool's repair timer gives no credit for a shared
+                                            clock path and, at 0 or more, pads every end that meets hold
+                                            narrowly; the routed steps see extracted wires
+Input port buffers, routed     5 ps         Each input's own buffer becomes the smallest of HB2xp67,
+                                            HB3xp67 and HB4xp67 that meets the margin, where setup keeps
+                                            20 ps, in capture FF, func FF, capture SS and func SS order
+Routed repair, per mode        5 ps, missed The hold goal (4 ps) and 1 ps for the difference between the
+and corner                     ends only    layout tool's extraction and sign-off's
+============================== ============ ===========================================================
+
+In shift the registers spread over the four taps, and the register that the
+port delays take as reference can differ between the layout tool and
+sign-off by tens of picoseconds. The routed repair in shift holds the outputs
+to the latest late arrival among the registers within 5 ps of the one
+nearest the mean.
