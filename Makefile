@@ -1207,26 +1207,25 @@ recovery-handoff: $(RECOVERY_LAYOUT_FILES)
 # -----------------------------------------------------------------------------
 
 # Release 1.2 fixes its pins before global placement, unlike release 1.0, so
-# its variant runs through global placement in continuous integration, with
-# the constraint, macro and supply check, the early sign-off and the
-# floorplan and scan check on the placed database.
+# its variant runs through placement in continuous integration, with the
+# constraint, macro and supply check on the globally placed database, as
+# for release 1.0, and the early sign-off and the floorplan and scan check
+# on the placed one.
 RECOVERY_GLOBAL_PLACED := $(RECOVERY_RESULTS)/3_3_place_gp.odb
-RECOVERY_PLACED_DEF    := $(BUILD)/ci/recovery_3_3_place_gp.def
+RECOVERY_PLACED_DEF    := $(BUILD)/ci/recovery_3_place.def
 
-.PHONY: recovery-place-gp recovery-check-placed recovery-signoff-early recovery-check-floorplan
+.PHONY: recovery-check-placed recovery-signoff-early recovery-check-floorplan
 
-recovery-place-gp: $(RECOVERY_GLOBAL_PLACED)
-
-recovery-check-placed: $(RECOVERY_GLOBAL_PLACED)
+recovery-check-placed: $(RECOVERY_RESULTS)/3_place.odb
 	$(call placed_check,$(RECOVERY_GLOBAL_PLACED),$(FUNC_SDC),$(BUILD)/ci/recovery_check_placed.log)
 
-$(RECOVERY_PLACED_DEF): $(RECOVERY_GLOBAL_PLACED)
+$(RECOVERY_PLACED_DEF): $(RECOVERY_RESULTS)/3_place.odb
 	mkdir -p $(dir $@)
 	$(call write_layout_def,$<,$@)
 
 recovery-signoff-early: $(RECOVERY_PLACED_DEF) signoff/mxu-recovery.offsets.toml $(ECO_DESIGN)
 	signoff run signoff/mxu-recovery.toml --early $(RECOVERY_PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-early-recovery
 
-recovery-check-floorplan: $(RECOVERY_GLOBAL_PLACED) $(CHECK_SETTINGS_FILE)
-	$(MAKE) --no-print-directory check-floorplan CHECK_DIR=$(BUILD)/ci/checks-recovery LAYOUT_DB=$(RECOVERY_GLOBAL_PLACED) \
+recovery-check-floorplan: $(RECOVERY_RESULTS)/3_place.odb $(CHECK_SETTINGS_FILE)
+	$(MAKE) --no-print-directory check-floorplan CHECK_DIR=$(BUILD)/ci/checks-recovery LAYOUT_DB=$(RECOVERY_RESULTS)/3_place.odb \
 	    SCAN_CHAINS=$(RECOVERY_CHAINS)

@@ -10,7 +10,8 @@ the requirements only. Every finding comes with a concrete case that fails.
 Each has been fixed in the architecture, and the fix stands in the Ajman-MXU
 specification and the Ajman-MXU interface. The changes made in the first round
 were reviewed again in a second round, and the outline and power sections
-were reviewed a third time after the first signed-off layout. No finding is
+were reviewed a third time after the first signed-off layout. The clock
+schedule of release 1.2 had a review of its own (section 6). No finding is
 open.
 
 The entries under "Covered by" name testbench runs (workload, three_pass,
@@ -306,3 +307,87 @@ unchanged.
      - No RTL test can show them. The reasons are listed with the known
        weaknesses in the README.
      - none, listed
+
+6 Review of the release 1.2 clock schedule
+==========================================
+
+The clock schedule of release 1.2 (specification, section 13) was reviewed
+before its sign-off by a reviewer who had no part in it, with the
+requirements, the architecture, the specification and the schedule with its
+measured figures. It covered the port registers' clock against the mean
+arrival reference and the clocks check's window, the capture and shift
+stagger with its lockup latches, and the macro clock lead against the macro
+read paths. The cases below were found, and run 18 is the sign-off of the
+layout that answers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - The sign-off help gives the ASAP7 window of the port registers as
+       "5% or 30", and with 30 ps the ring input stage, 44 to 53 ps ahead
+       of the mean at SS in the trials, would fail.
+     - high, if so
+     - None needed: the clocks check states its limit as 62.5 ps for
+       core_clk and 200 ps for test_clk. The release 1.2 ring registers
+       stand at most 39.5 ps ahead at SS and 20.0 ps at FF, and the own
+       clock tree check holds their lead at 57.5 ps.
+     - sign-off ``clocks``; ``recovery-clock-trees``
+   * - R20
+     - The ring stage's clock gates stand two cells ahead of their flops.
+       If the clocks check counted them as port registers, they would be
+       over 62.5 ps ahead at SS.
+     - medium, if so
+     - None needed: the check counts the 1,273 registers on core_clk port
+       paths, clock gates not among them, and none is over.
+     - sign-off ``clocks``
+   * - R21
+     - The port buffer sizing checked setup only at the corner of its own
+       session, and the sessions at FF sized 558 buffers that the SS
+       sessions never checked again.
+     - low
+     - Every session first returns to BUFx2 each sized buffer whose path
+       has under 20 ps of setup slack at its corner, and the func SS
+       session runs last. None was returned in release 1.2.
+     - sign-off ``slack``; port sizing log
+   * - R22
+     - A hold buffer of the kit has a weaker drive than the BUFx2 that it
+       replaces, and no slew or capacitance check follows the swap.
+     - low
+     - The swapped buffers drive one register each nearby. Their slew
+       and capacitance are judged by the sign-off electrical check.
+     - sign-off ``electrical``
+   * - R23
+     - The 512 ring registers pull the mean 5 ps earlier at SS, so every
+       other core_clk port register stands that much later against its
+       reference, and the ring output budget drops from 587 to 582 ps.
+     - low
+     - None needed: port setup and hold are met in every mode and corner.
+     - sign-off ``slack`` and ``clocks``
+   * - R24
+     - Chain links out of the ring stage into later group 0 flops lose
+       about 58 ps of hold at SS in shift and capture.
+     - low
+     - The routed repair of shift and capture pads them. Shift hold is
+       +7.2 ps at FF.
+     - sign-off ``slack``
+   * - R25
+     - Capture setup from ``scan_en`` into the group 0 retiming flop loses
+       about 25 ps at SS as the test mean moves later.
+     - low
+     - None needed: capture setup at SS is +27.8 ps (release 1.1: +36.3).
+     - sign-off ``slack``
+   * - R26
+     - Macro write and address inputs at FF now need 36 ps of
+       clock-to-output and path, where 53 ps were needed before, and
+       their setup at SS loses the lead.
+     - low
+     - None needed: the macros' setup is 50 ps against over 1 ns of
+       period, and their hold is met in every mode and corner.
+     - sign-off ``slack``

@@ -386,3 +386,7 @@ IRQ_ENABLE       Bits 3:0, bit 4 reads 0        Bits 4:0, bit 4 enables DRAIN_ST
 Core reset       No stall count                 Restarts the drain stall count and drops a
                                                 stall event not yet taken
 ================ ============================== ==============================================
+
+Release 1.2 is a new layout of the release 1.1 RTL. Its ports, registers, ID
+and behaviour are those of release 1.1, and everything in this document
+holds for it unchanged.

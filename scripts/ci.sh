@@ -46,10 +46,10 @@ run_step check-floorplan     make check-floorplan
 run_step check-cases         make check-cases
 
 # -----------------------------------------------------------------------------
-# Release 1.2 through global placement
+# Release 1.2 through placement
 # -----------------------------------------------------------------------------
 
-run_step recovery-place      make recovery-place-gp
+run_step recovery-place      make recovery-place
 run_step recovery-placed     make recovery-check-placed
 run_step recovery-early      make recovery-signoff-early
 run_step recovery-floorplan  make recovery-check-floorplan
