@@ -38,7 +38,7 @@ def classify(name, master):
         return "clock network"
     if REGISTER_MASTERS.match(master):
         return "registers"
-    if name.startswith("input") and master.startswith("HB"):
+    if master.startswith("HB"):
         return "port buffers sized for hold"
     return "combinational"
 
