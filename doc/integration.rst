@@ -11,10 +11,11 @@ Ajman-MXU integration notes
 ========
 
 Ajman-MXU is delivered as one flat hard block, ``mxu``, of 181.386 by 83.700 um
-(15,182 um2) in ASAP7, release 1.1. Release 1.1 adds the drain stall event to
-release 1.0 as a functional ECO of the routed layout, with the same outline,
-pins and pin order, so a parent built on the 1.0 abstract takes the 1.1
-views unchanged. It runs on the tile clock core_clk at 800 MHz, carries two stages of
+(15,182 um2) in ASAP7, release 1.2. Release 1.1 adds the drain stall event to
+release 1.0 as a functional ECO of the routed layout, and release 1.2 lays
+out the release 1.1 design anew for less power and area. All three have the
+same outline, pins and pin order, so a parent built on the 1.0 abstract
+takes the 1.1 and 1.2 views unchanged. It runs on the tile clock core_clk at 800 MHz, carries two stages of
 the tile reduction ring from its west edge to its east edge, and takes its
 supply from the chip's bumps through an M8 and M9 mesh. The block contains ten
 SRAM macros and full scan on a staggered shift clock. Its ports and registers
@@ -33,7 +34,8 @@ are the vertical M9 straps of VDD and VSS over the whole die.
 The views of release 1.0 are written from the routed database of its
 signed-off run into ``build/handoff`` by ``make handoff``, and those of
 release 1.1 from the ECO layout into ``build/handoff-drain_stall`` by ``make
-eco-handoff``. None of them is kept in the repository. The files of each
+eco-handoff``, and those of release 1.2 into ``build/handoff-recovery`` by
+``make recovery-handoff``. None of them is kept in the repository. The files of each
 release are listed below.
 
 ============================== ===================================================================
@@ -91,6 +93,8 @@ Target           Result
                  ``build/handoff/read_back.log``
 ``eco-handoff``  The same for the release 1.1 layout in ``build/handoff-drain_stall``, and the
                  comparison of its abstract with that of release 1.0 in outline and pins
+``recovery-``    The same for the release 1.2 layout in ``build/handoff-recovery``, and the
+``handoff``      comparison of its abstract with that of release 1.0 in outline and pins
 ================ =================================================================================
 
 The views follow the layout by a hash of its files, and the drop maps come
@@ -156,6 +160,25 @@ Drop maps                       from the sign-off drop files of run 15, both wor
                                 1.32% functional, 0.27% shift
 =============================== ============================================================
 
+The read-back of the release 1.2 views (run 19) differs from that of
+release 1.0 only where listed below.
+
+=============================== ============================================================
+Item                            Read-back of release 1.2
+=============================== ============================================================
+Abstract                        equal to that of release 1.0 in size and in all 1,300 pins
+                                (1,358 shapes), the supply straps included
+Chains                          16 walked in the layout, 6,152 scan flops, 15 lockup latches,
+                                no difference from the description
+Netlist, parasitics, SDC        worst slack at TT: func +277.6 ps setup and +9.7 ps hold,
+                                shift 0.0 and +15.5 ps, capture +91.7 and +9.7 ps
+Model check, func               worst difference 0.69 ps (SS), 0.74 ps (TT), 0.72 ps (FF)
+Model check, shift              worst difference 1.55 ps (SS), 1.15 ps (TT), 0.85 ps (FF)
+Model check, capture            worst difference 1.06 ps (SS), 0.78 ps (TT), 0.74 ps (FF)
+Drop maps                       from the sign-off drop files of run 19, both workloads:
+                                1.31% functional, 0.27% shift
+=============================== ============================================================
+
 The comparison of the abstracts was seen to fail on a copy with one pin
 shape of ``core_clk`` widened::
 
@@ -214,6 +237,15 @@ release 1.0 at SS, the control registers are clocked at a mean of 250.3 ps
 after the pin and the four group trees at means of 247.6 to 255.3 ps
 (``make clock-report CLOCK_STAGE=6_final``), and the macros of groups 0 and 3
 at means of 202.0 and 221.5 ps.
+
+In release 1.2 every tree takes a common delay buffer behind its mux, and
+the ring input stage and the macros are clocked ahead of it (specification,
+section 13.3). In its extracted layout at SS the control registers are
+clocked at a mean of 272.6 ps after the pin, the four group trees at means
+of 268.0 to 276.8 ps, the ring input registers at 226.2 to 234.1 ps and the
+macros of groups 0 and 3 at means of 206.6 and 209.5 ps (``make
+recovery-clock-trees``). A parent that balances its tree to the block's
+clock pins sees the later mean, and the port budgets move with it.
 
 The port delays in the constraints are referenced to the clock at a register
 of the block, so a budget in section 7 counts from the clock edge as the
@@ -277,29 +309,31 @@ have no effect and ``scan_out`` is 0 in functional operation.
 In release 1.0 there are 16 chains of 383 or 384 flops, 6,134 scan flops in
 all, with 15 lockup latches. Release 1.1 adds its 18 flops, all in g3, to
 chains 11 to 14 without a new lockup latch, which gives 6,152 scan flops in
-chains of 383 to 391. Each chain is listed below as recorded in
+chains of 383 to 391. Release 1.2 stitches the same 6,152 scan flops anew
+into chains of 384 or 385, with the groups and lockup latches of the
+earlier releases. Each chain is listed below as recorded in
 ``mxu_scan_chains.txt`` of each release.
 
-====== ======== ======== ========== ============================================
-Chain  1.0      1.1      Groups     Lockup latches
-====== ======== ======== ========== ============================================
-0      383      383      g0         none
-1      383      383      g0         none
-2      384      384      g0         none
-3      383      383      g0, g1     one at the g0 to g1 crossing
-4      383      383      g1         one behind ``scan_in``
-5      384      384      g1         one behind ``scan_in``
-6      383      383      g1         one behind ``scan_in``
-7      384      384      g1, g2     one behind ``scan_in``, one at the crossing
-8      383      383      g2         one behind ``scan_in``
-9      383      383      g2         one behind ``scan_in``
-10     384      384      g2         one behind ``scan_in``
-11     383      385      g2, g3     one behind ``scan_in``, one at the crossing
-12     383      386      g3         one behind ``scan_in``
-13     384      389      g3         one behind ``scan_in``
-14     383      391      g3         one behind ``scan_in``
-15     384      384      g3         one behind ``scan_in``
-====== ======== ======== ========== ============================================
+====== ======== ======== ======== ========== ============================================
+Chain  1.0      1.1      1.2      Groups     Lockup latches
+====== ======== ======== ======== ========== ============================================
+0      383      383      384      g0         none
+1      383      383      385      g0         none
+2      384      384      384      g0         none
+3      383      383      385      g0, g1     one at the g0 to g1 crossing
+4      383      383      384      g1         one behind ``scan_in``
+5      384      384      385      g1         one behind ``scan_in``
+6      383      383      384      g1         one behind ``scan_in``
+7      384      384      385      g1, g2     one behind ``scan_in``, one at the crossing
+8      383      383      384      g2         one behind ``scan_in``
+9      383      383      385      g2         one behind ``scan_in``
+10     384      384      384      g2         one behind ``scan_in``
+11     383      385      385      g2, g3     one behind ``scan_in``, one at the crossing
+12     383      386      384      g3         one behind ``scan_in``
+13     384      389      385      g3         one behind ``scan_in``
+14     383      391      384      g3         one behind ``scan_in``
+15     384      384      385      g3         one behind ``scan_in``
+====== ======== ======== ======== ========== ============================================
 
 6.3 Stagger
 -----------

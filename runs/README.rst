@@ -14,7 +14,8 @@ Every run that decided something is listed below, with a record of its own.
 Runs 1 to 5 used the first outline (die 203.4 by 93.7 um, 41.3% starting
 utilization), and runs 6 on the outline fixed at RTL freeze (die 181.386 by
 83.700 um, 52.06%) with the chip's 50 um checkerboard of bumps. Runs 13 to 15
-are release 1.1, the drain stall ECO on the routed database of release 1.0.
+are release 1.1, the drain stall ECO on the routed database of release 1.0,
+and runs 16 to 19 release 1.2, a new layout of the release 1.1 netlist.
 Setup slack is at SS with 5% OCV and the functional uncertainty, hold is the
 worst of the SS and FF corners. "Flow" figures come from the layout flow's
 own timer with both corners loaded, "sign-off" figures from the sign-off
@@ -174,3 +175,43 @@ command on the extracted layout. Cell area counts standard cells only.
      - 0
      - 4,630 (1.0), 4,645 (1.1)
      - `r15_release_1_1.rst`
+   * - 16
+     - release 1.1 layout of run 15, diagnosed
+     - hold cells, arrivals and power by class
+     - +55.7 (sign-off, func SS)
+     - 0
+     - +6.3 (sign-off)
+     - 0
+     - 0
+     - 4,645
+     - `r16_hold_diagnosis.rst`
+   * - 17
+     - release 1.2 trial layouts a to i
+     - global route and routed repair, layout tool only
+     - +37 to +41 (flow)
+     - 0
+     - n/a
+     - 0
+     - 0
+     - 4,408 (trial i)
+     - `r17_clock_schedule_trials.rst`
+   * - 18
+     - release 1.2, first sign-off runs
+     - whole sign-off; pins, hold margin and shift reference fixed
+     - +37.8 (first run), +54.7 (candidate), func SS
+     - 0
+     - +1.1 (first run), +4.4 (candidate)
+     - 0
+     - 0
+     - 4,367 (first run), 4,375 (candidate)
+     - `r18_recovery_signoff.rst`
+   * - 19
+     - releases 1.0, 1.1 and 1.2, clean checkout of ``a6746b7``
+     - whole sign-off of all three, 1.2 recorded, release run
+     - +55.8 (1.0), +55.7 (1.1), +54.7 (1.2), func SS
+     - 0
+     - +4.6 (1.0), +6.3 (1.1), +4.4 (1.2)
+     - 0
+     - 0
+     - 4,630 (1.0), 4,645 (1.1), 4,375 (1.2)
+     - `r19_release_1_2.rst`

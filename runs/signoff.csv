@@ -35,3 +35,21 @@ mxu-drain-stall,setup_slack_ns,0
 mxu-drain-stall,synth_cells,24346
 mxu-drain-stall,timed_endpoints,37460
 mxu-drain-stall,wire_length_um,273687
+mxu-recovery,bench_shift_window_end_ns,6604
+mxu-recovery,bench_shift_window_start_ns,5404
+mxu-recovery,bench_three_pass_chunk_cycles,3072
+mxu-recovery,bench_workload_window_end_ns,31614
+mxu-recovery,bench_workload_window_start_ns,574
+mxu-recovery,cell_area_um2,4374.9
+mxu-recovery,core_area_um2,14614.1
+mxu-recovery,die_area_um2,15182
+mxu-recovery,excepted_endpoints,58
+mxu-recovery,exceptions,17
+mxu-recovery,hold_slack_ns,0.004361
+mxu-recovery,max_delays_ns,3.75
+mxu-recovery,period_ns,1.25
+mxu-recovery,power_mw,41.7371
+mxu-recovery,setup_slack_ns,0
+mxu-recovery,synth_cells,24346
+mxu-recovery,timed_endpoints,37449
+mxu-recovery,wire_length_um,268185
