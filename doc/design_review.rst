@@ -312,13 +312,13 @@ unchanged.
 ==========================================
 
 The clock schedule of release 1.2 (specification, section 13) was reviewed
-before its sign-off by a reviewer who had no part in it, with the
-requirements, the architecture, the specification and the schedule with its
-measured figures. It covered the port registers' clock against the mean
+independently of its design before its sign-off, against the requirements,
+the architecture, the specification and the schedule with its measured
+figures. It covered the port registers' clock against the mean
 arrival reference and the clocks check's window, the capture and shift
 stagger with its lockup latches, and the macro clock lead against the macro
-read paths. The cases below were found, and run 18 is the sign-off of the
-layout that answers them.
+read paths. The cases below were found. The sign-off of runs 18 and 19, on
+the layout that answers them, covers each.
 
 .. list-table::
    :header-rows: 1

@@ -35,6 +35,14 @@ The verdict lines of the sign-off runs::
   SIGNOFF PASS mxu-recovery: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
   SIGNOFF PARTIAL mxu-recovery-shift (not signed off): 2 passed; ...   (power and ir only, both PASS)
   SIGNOFF PASS mxu-recovery: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults   (--release)
+  SIGNOFF PASS mxu-recovery-shift: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record   (whole, --record)
+
+``make signoff`` runs the shift configuration for power and drop only, as
+for the earlier releases, and a partial run cannot judge its goals. The
+shift power goal was judged by a whole run of ``signoff/mxu-recovery-shift.toml``
+with ``--record`` on the same build, after the release run::
+
+  pass power_mw: 8.6904 (at most 9.19)
 
 The record check of releases 1.0 and 1.1 held every recorded figure to
 within 2% of run 15 (``PASS record 20 of 20 items passed`` in both). The
@@ -150,9 +158,9 @@ of the release 1.2 sign-off files are ``images/r19_ir_func_VSS.png`` and
 
 The DRC deck ran on the windows that the sign-off command draws, as for
 the earlier releases. The lock check has nothing to compare in a checkout
-that stands alone. The shift workload's goal (at most 9.19 mW) is not
-judged by the shift run, which runs the power and drop checks only; its
-figure, 8.69 mW, is read from that run's report. The make rules of
+that stands alone. The shift workload's goal is judged only by the whole
+run of the shift configuration, which ``make signoff`` does not start. The
+make rules of
 release 1.1 build its ECO layout a second time inside its own checks, as
 in run 15; the flow repeats exactly, and the record check held the result
 to run 15's figures.

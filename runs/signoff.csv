@@ -53,3 +53,21 @@ mxu-recovery,setup_slack_ns,0
 mxu-recovery,synth_cells,24346
 mxu-recovery,timed_endpoints,37449
 mxu-recovery,wire_length_um,268185
+mxu-recovery-shift,bench_shift_window_end_ns,6604
+mxu-recovery-shift,bench_shift_window_start_ns,5404
+mxu-recovery-shift,bench_three_pass_chunk_cycles,3072
+mxu-recovery-shift,bench_workload_window_end_ns,31614
+mxu-recovery-shift,bench_workload_window_start_ns,574
+mxu-recovery-shift,cell_area_um2,4374.9
+mxu-recovery-shift,core_area_um2,14614.1
+mxu-recovery-shift,die_area_um2,15182
+mxu-recovery-shift,excepted_endpoints,58
+mxu-recovery-shift,exceptions,17
+mxu-recovery-shift,hold_slack_ns,0.004361
+mxu-recovery-shift,max_delays_ns,3.75
+mxu-recovery-shift,period_ns,1.25
+mxu-recovery-shift,power_mw,8.69035
+mxu-recovery-shift,setup_slack_ns,0
+mxu-recovery-shift,synth_cells,24346
+mxu-recovery-shift,timed_endpoints,37449
+mxu-recovery-shift,wire_length_um,268185
