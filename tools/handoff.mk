@@ -63,6 +63,6 @@ model_check_command = . $(HANDOFF_SETTINGS) && MODEL_CHECK_STEP=$(1) MODEL_CHECK
                         MODEL_CHECK_LIBS=$(HANDOFF_LIBS_$(call handoff_corner,$(2))) \
                         MODEL_CHECK_NETLIST=$(HANDOFF_DIR)/mxu.v \
                         MODEL_CHECK_SPEF=$(HANDOFF_DIR)/mxu_$(call handoff_corner,$(2)).spef \
-                        MODEL_CHECK_SDC=constraints/mxu_$(firstword $(subst _, ,$(2))).sdc \
+                        MODEL_CHECK_SDC=$(HANDOFF_CONSTRAINTS)/mxu_$(firstword $(subst _, ,$(2))).sdc \
                         MODEL_CHECK_MODEL=$(3) \
                         $(call model_check_tool,$(1)) scripts/model_check.tcl
