@@ -469,6 +469,7 @@ FORCE:
 # IR_DIR_shift). make -j 4 handoff runs four sessions side by side.
 HANDOFF_DIR        ?= $(BUILD)/handoff
 HANDOFF_RESULTS    ?= $(FLOW_RESULTS)
+HANDOFF_CONSTRAINTS ?= constraints
 HANDOFF_SETTINGS   := $(HANDOFF_DIR)/flow_settings.sh
 HANDOFF_DATABASE   := $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_DEF        := $(HANDOFF_RESULTS)/6_final.def
@@ -539,7 +540,7 @@ $(HANDOFF_DIR)/mxu_SS.spef $(HANDOFF_DIR)/mxu_FF.spef: $(HANDOFF_DIR)/mxu_TT.spe
 # The models are written from copies of the constraints without the input
 # drivers, which would otherwise be counted into every arc. The parent gives
 # its own drivers.
-$(HANDOFF_VIEW_SDC)/%.sdc: constraints/%.sdc
+$(HANDOFF_VIEW_SDC)/%.sdc: $(HANDOFF_CONSTRAINTS)/%.sdc
 	mkdir -p $(dir $@)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 
@@ -548,7 +549,7 @@ handoff_corner      = $(lastword $(subst _, ,$(1)))
 # Each model is written in a session of its own at one corner. Ports that the
 # mode leaves untimed lose their arcs, and an input bounded by a max delay
 # without clock latency keeps a setup without the clock insertion.
-$(HANDOFF_DIR)/mxu_%.lib: $(HANDOFF_STAMP) $(HANDOFF_SPEFS) $(patsubst constraints/%,$(HANDOFF_VIEW_SDC)/%,$(wildcard constraints/*.sdc)) \
+$(HANDOFF_DIR)/mxu_%.lib: $(HANDOFF_STAMP) $(HANDOFF_SPEFS) $(patsubst $(HANDOFF_CONSTRAINTS)/%,$(HANDOFF_VIEW_SDC)/%,$(wildcard $(HANDOFF_CONSTRAINTS)/*.sdc)) \
         flow/handoff_timing.tcl $(HANDOFF_SETTINGS)
 	$(call handoff_layout,flow/handoff_timing.tcl,$(HANDOFF_DIR)/mxu_$*.lib.log,HANDOFF_DATABASE=$(HANDOFF_DATABASE) \
 	    HANDOFF_LIBS=$(HANDOFF_LIBS_$(call handoff_corner,$*)) HANDOFF_SPEF=$(HANDOFF_DIR)/mxu_$(call handoff_corner,$*).spef \
@@ -558,7 +559,7 @@ $(HANDOFF_DIR)/mxu_%.lib: $(HANDOFF_STAMP) $(HANDOFF_SPEFS) $(patsubst constrain
 # The constraints are written at the typical corner. The reference pins of the
 # port delays are chosen at the corner of the session, so the slow and fast
 # sign-off sessions can name others.
-$(HANDOFF_DIR)/mxu_%.sdc: constraints/mxu_%.sdc constraints/mxu_test.sdc $(HANDOFF_STAMP) $(HANDOFF_DIR)/mxu_TT.spef \
+$(HANDOFF_DIR)/mxu_%.sdc: $(HANDOFF_CONSTRAINTS)/mxu_%.sdc $(HANDOFF_CONSTRAINTS)/mxu_test.sdc $(HANDOFF_STAMP) $(HANDOFF_DIR)/mxu_TT.spef \
         flow/handoff_timing.tcl $(HANDOFF_SETTINGS)
 	$(call handoff_layout,flow/handoff_timing.tcl,$(HANDOFF_DIR)/mxu_$*.sdc.log,HANDOFF_DATABASE=$(HANDOFF_DATABASE) \
 	    HANDOFF_LIBS=$(HANDOFF_LIBS_TT) HANDOFF_SPEF=$(HANDOFF_DIR)/mxu_TT.spef HANDOFF_SDC=$< HANDOFF_SDC_OUT=$@)
@@ -569,8 +570,8 @@ $(HANDOFF_DIR)/mxu_%.sdc: constraints/mxu_%.sdc constraints/mxu_test.sdc $(HANDO
 # only.
 IR_DIR_func        ?= $(BUILD)/signoff/mxu/ir
 IR_DIR_shift       ?= $(BUILD)/signoff/mxu-shift/ir
-IR_SDC_func        := constraints/mxu_func.sdc
-IR_SDC_shift       := constraints/mxu_shift.sdc
+IR_SDC_func        := $(HANDOFF_CONSTRAINTS)/mxu_func.sdc
+IR_SDC_shift       := $(HANDOFF_CONSTRAINTS)/mxu_shift.sdc
 IR_CONFIG_func     := signoff/mxu.toml
 IR_CONFIG_shift    := signoff/mxu-shift.toml
 IR_TITLE_func      := functional six-pass
@@ -626,7 +627,7 @@ model-check: $(MODEL_CHECK_DIR)/summary.log
 
 .SECONDARY: $(foreach run,$(HANDOFF_RUNS),$(MODEL_CHECK_DIR)/$(run).flat.csv)
 
-$(MODEL_CHECK_DIR)/%.flat.csv: $(HANDOFF_DIR)/mxu.v $(HANDOFF_SPEFS) $(wildcard constraints/*.sdc) \
+$(MODEL_CHECK_DIR)/%.flat.csv: $(HANDOFF_DIR)/mxu.v $(HANDOFF_SPEFS) $(wildcard $(HANDOFF_CONSTRAINTS)/*.sdc) \
         scripts/model_check.tcl $(HANDOFF_SETTINGS)
 	mkdir -p $(dir $@)
 	$(call model_check_command,flat,$*) > $(MODEL_CHECK_DIR)/$*.flat.log 2>&1 \
@@ -1229,3 +1230,412 @@ recovery-signoff-early: $(RECOVERY_PLACED_DEF) signoff/mxu-recovery.offsets.toml
 recovery-check-floorplan: $(RECOVERY_RESULTS)/3_place.odb $(CHECK_SETTINGS_FILE)
 	$(MAKE) --no-print-directory check-floorplan CHECK_DIR=$(BUILD)/ci/checks-recovery LAYOUT_DB=$(RECOVERY_RESULTS)/3_place.odb \
 	    SCAN_CHAINS=$(RECOVERY_CHAINS)
+
+# =============================================================================
+# Release 1.3: 900 MHz speed grade of the release 1.1 design
+# =============================================================================
+
+# The release 1.1 sources, synthesized and laid out again at 1.111 ns as a
+# flow variant with constraints, settings, hooks and a build folder of its
+# own. The earlier releases above stay as they are.
+GRADE_NAME         := grade900
+GRADE_SDC_DIR      := constraints/mxu-900
+GRADE_FUNC_SDC     := $(GRADE_SDC_DIR)/mxu_func.sdc
+GRADE_BUILD        := $(BUILD)/$(GRADE_NAME)
+GRADE_WORK         := $(CURDIR)/$(GRADE_BUILD)
+GRADE_SYNTH_NETLIST := $(GRADE_BUILD)/synth/mxu.v
+
+.PHONY: grade-synth grade-design
+
+# The bench and the sign-off workloads run the functional clocks at the
+# grade's periods, so the release 1.1 design description is copied with them.
+GRADE_DESIGN       := $(GRADE_BUILD)/design.json
+
+grade-design: $(GRADE_DESIGN)
+
+$(GRADE_DESIGN): $(ECO_DESIGN) scripts/grade_design.py
+	mkdir -p $(dir $@)
+	python3 -B scripts/grade_design.py --design $< --clock core_clk=1.111 --clock ctrl_clk=2.222 --output $@
+
+# -----------------------------------------------------------------------------
+# Release 1.3 synthesis
+# -----------------------------------------------------------------------------
+
+grade-synth: $(GRADE_SYNTH_NETLIST)
+
+$(GRADE_SYNTH_NETLIST): FUNC_SDC := $(GRADE_FUNC_SDC)
+$(GRADE_SYNTH_NETLIST): $(ECO_RTL_FILES) $(GRADE_FUNC_SDC) tools/synth.tcl
+	$(call synthesize_copy,$(ECO_SOURCES),$@)
+
+# -----------------------------------------------------------------------------
+# Release 1.3 floorplan and placement
+# -----------------------------------------------------------------------------
+
+GRADE_CONFIG       := flow/$(GRADE_NAME).mk
+GRADE_FLOW_WORK    := $(GRADE_WORK)/flow
+GRADE_RESULTS      := $(GRADE_FLOW_WORK)/results/asap7/$(TOP)/$(GRADE_NAME)
+GRADE_BACKEND      := $(GRADE_WORK)/backend
+
+# The flow takes the grade's constraints in place of those of release 1.0.
+grade_step          = $(call variant_flow_make,$(GRADE_CONFIG),$(GRADE_FLOW_WORK),$(GRADE_NAME),$(GRADE_SYNTH_NETLIST)) \
+                        SDC_FILE=$(CURDIR)/$(GRADE_FUNC_SDC) $(1)
+
+.PHONY: grade-floorplan grade-place grade-cts grade-grt grade-route grade-final
+
+grade-floorplan: $(GRADE_RESULTS)/2_floorplan.odb
+
+$(GRADE_RESULTS)/1_synth.odb: $(GRADE_SYNTH_NETLIST) $(GRADE_FUNC_SDC) $(FLOW_CONFIG) $(RECOVERY_CONFIG) $(GRADE_CONFIG)
+	mkdir -p $(GRADE_RESULTS)
+	cp $(GRADE_SYNTH_NETLIST) $(GRADE_RESULTS)/1_2_yosys.v
+	cp $(GRADE_FUNC_SDC) $(GRADE_RESULTS)/1_2_yosys.sdc
+	$(call grade_step,do-1_synth)
+
+$(GRADE_RESULTS)/2_1_floorplan.odb: $(GRADE_RESULTS)/1_synth.odb flow/floorplan.tcl flow/scan_insert.tcl flow/pins.tcl
+	$(call grade_step,do-2_1_floorplan)
+
+$(GRADE_RESULTS)/2_2_floorplan_macro.odb: $(GRADE_RESULTS)/2_1_floorplan.odb
+	$(call grade_step,do-2_2_floorplan_macro)
+
+$(GRADE_RESULTS)/2_3_floorplan_tapcell.odb: $(GRADE_RESULTS)/2_2_floorplan_macro.odb flow/clock_root.tcl
+	$(call grade_step,do-2_3_floorplan_tapcell)
+
+$(GRADE_RESULTS)/2_floorplan.odb: $(GRADE_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl
+	$(call grade_step,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
+
+grade-place: $(GRADE_RESULTS)/3_place.odb
+
+$(GRADE_RESULTS)/3_1_place_gp_skip_io.odb: $(GRADE_RESULTS)/2_floorplan.odb
+	$(call grade_step,do-3_1_place_gp_skip_io)
+
+$(GRADE_RESULTS)/3_2_place_iop.odb: $(GRADE_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_RESULTS)/3_2_place_iop.odb flow/recovery_pins.tcl
+	$(call grade_step,do-3_2_place_iop)
+
+$(GRADE_RESULTS)/3_3_place_gp.odb: $(GRADE_RESULTS)/3_2_place_iop.odb flow/scan_stitch.tcl
+	$(call grade_step,do-3_3_place_gp)
+
+$(GRADE_RESULTS)/3_4_place_resized.odb: $(GRADE_RESULTS)/3_3_place_gp.odb
+	$(call grade_step,do-3_4_place_resized)
+
+$(GRADE_RESULTS)/3_place.odb: $(GRADE_RESULTS)/3_4_place_resized.odb flow/detail_place.tcl
+	$(call grade_step,do-3_5_place_dp do-3_place do-3_place.sdc)
+
+# -----------------------------------------------------------------------------
+# Release 1.3 clock tree and routing
+# -----------------------------------------------------------------------------
+
+grade-cts: $(GRADE_RESULTS)/4_cts.odb
+
+$(GRADE_RESULTS)/4_1_cts.odb: $(GRADE_RESULTS)/3_place.odb flow/cts.tcl flow/grade_cts.tcl
+	$(call grade_step,do-4_1_cts)
+
+$(GRADE_RESULTS)/4_cts.odb: $(GRADE_RESULTS)/4_1_cts.odb
+	$(call grade_step,do-4_cts)
+
+grade-grt: $(GRADE_RESULTS)/5_1_grt.odb
+
+$(GRADE_RESULTS)/5_1_grt.odb: $(GRADE_RESULTS)/4_cts.odb flow/global_route.tcl
+	$(call grade_step,do-5_1_grt)
+
+# The registers at the scan ports follow the chains of the grade.
+GRADE_CHAINS       := $(GRADE_RESULTS)/mxu_scan_chains.txt
+
+grade-offsets: signoff/mxu-900.offsets.toml
+
+signoff/mxu-900.offsets.toml: $(GRADE_RESULTS)/3_place.odb scripts/scan_offsets.py
+	python3 -B scripts/scan_offsets.py $(GRADE_CHAINS) $@
+
+$(GRADE_RESULTS)/5_2_route.odb: $(GRADE_RESULTS)/5_1_grt.odb
+	$(call grade_step,do-5_2_route)
+
+# The routed database goes through the input port buffer sizing and the
+# timing repair of each mode at each corner, as in release 1.2, with the
+# grade's constraints. The hold margin is 6 ps against the goal of 4 ps: at
+# 5 ps, the last routing moved one ring input of the first grade layout to
+# 3.9 ps in capture at FF.
+GRADE_ECO_DIR      := $(GRADE_BACKEND)/eco
+GRADE_ECO_ENV       = . $(GRADE_ECO_DIR)/settings.sh && \
+                      ECO_FILL_CELLS="$$FILL_CELLS" ECO_DONT_USE="$$DONT_USE_CELLS" \
+                      ECO_REPORTS=$(GRADE_ECO_DIR) ECO_HOLD_MARGIN=6 \
+                      MXU_FLOW=$(CURDIR)/flow MXU_CONSTRAINTS=$(CURDIR)/$(GRADE_SDC_DIR) \
+                      PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+
+# Slew and capacitance are repaired after the port buffers in capture, the
+# one mode in which the scan enable nets switch, since sign-off judges them
+# as switching in every mode.
+GRADE_DESIGN_RULE_MODES := capture
+
+grade-route: $(GRADE_RESULTS)/5_route.odb
+
+$(GRADE_RESULTS)/5_route.odb: $(GRADE_RESULTS)/5_2_route.odb flow/recovery_eco.tcl flow/eco_route.tcl flow/recovery_port_hold.tcl \
+        flow/grade_eco_design.tcl \
+        $(wildcard $(GRADE_SDC_DIR)/*.sdc)
+	$(call grade_step,do-5_3_fillcell do-5_route.sdc)
+	mkdir -p $(GRADE_ECO_DIR)
+	$(call grade_step,$(addprefix print-,$(ECO_SETTINGS))) \
+	    | sed -n "s/^\([A-Z0-9_]*\): \(.*\)$$/export \1='\2'/p" > $(GRADE_ECO_DIR)/settings.sh
+	cp $(GRADE_RESULTS)/5_3_fillcell.odb $(GRADE_ECO_DIR)/eco.odb
+	for step in $(RECOVERY_PORT_STEPS); do \
+	  mode=$${step%:*}; corner=$${step#*:}; name=ports_$${mode}_$$corner; \
+	  $(GRADE_ECO_ENV) ECO_LIBS="$$(eval echo \$$$${corner}_LIB_FILES)" ECO_MODE=$$mode ECO_CORNER=$$corner \
+	  ECO_INPUT=$(GRADE_ECO_DIR)/eco.odb ECO_OUTPUT=$(GRADE_ECO_DIR)/eco_placed.odb \
+	      $(call layout_script,flow/recovery_port_hold.tcl,$(GRADE_ECO_DIR)/$$name.log) || exit 1; \
+	  $(GRADE_ECO_ENV) ECO_LIBS="$$SLOW_LIB_FILES" ECO_INPUT=$(GRADE_ECO_DIR)/eco_placed.odb ECO_OUTPUT=$(GRADE_ECO_DIR)/eco.odb \
+	      $(call layout_script,flow/eco_route.tcl,$(GRADE_ECO_DIR)/$${name}_route.log) || exit 1; \
+	  grep -E "^ECO .*(sized|wires)" $(GRADE_ECO_DIR)/$$name.log; \
+	  grep -E "DRT-0199" $(GRADE_ECO_DIR)/$${name}_route.log | tail -1; \
+	done
+	for mode in $(GRADE_DESIGN_RULE_MODES); do \
+	  name=design_rules_$$mode; \
+	  $(GRADE_ECO_ENV) ECO_LIBS="$$SLOW_LIB_FILES" ECO_MODE=$$mode \
+	  ECO_INPUT=$(GRADE_ECO_DIR)/eco.odb ECO_OUTPUT=$(GRADE_ECO_DIR)/eco_placed.odb \
+	      $(call layout_script,flow/grade_eco_design.tcl,$(GRADE_ECO_DIR)/$$name.log) || exit 1; \
+	  $(GRADE_ECO_ENV) ECO_LIBS="$$SLOW_LIB_FILES" ECO_INPUT=$(GRADE_ECO_DIR)/eco_placed.odb ECO_OUTPUT=$(GRADE_ECO_DIR)/eco.odb \
+	      $(call layout_script,flow/eco_route.tcl,$(GRADE_ECO_DIR)/$${name}_route.log) || exit 1; \
+	  grep -E "^ECO design rules .*cells" $(GRADE_ECO_DIR)/$$name.log; \
+	  grep -E "DRT-0199" $(GRADE_ECO_DIR)/$${name}_route.log | tail -1; \
+	done
+	for step in $(ECO_STEPS); do \
+	  mode=$${step%:*}; corner=$${step#*:}; name=$${mode}_$$corner; \
+	  $(GRADE_ECO_ENV) ECO_LIBS="$$(eval echo \$$$${corner}_LIB_FILES)" ECO_MODE=$$mode ECO_CORNER=$$corner \
+	  ECO_INPUT=$(GRADE_ECO_DIR)/eco.odb ECO_OUTPUT=$(GRADE_ECO_DIR)/eco_placed.odb \
+	      $(call layout_script,flow/recovery_eco.tcl,$(GRADE_ECO_DIR)/$$name.log) || exit 1; \
+	  cp $(GRADE_ECO_DIR)/eco_placed.odb $(GRADE_ECO_DIR)/$${name}_placed.odb; \
+	  $(GRADE_ECO_ENV) ECO_LIBS="$$SLOW_LIB_FILES" ECO_INPUT=$(GRADE_ECO_DIR)/eco_placed.odb ECO_OUTPUT=$(GRADE_ECO_DIR)/eco.odb \
+	      $(call layout_script,flow/eco_route.tcl,$(GRADE_ECO_DIR)/$${name}_route.log) || exit 1; \
+	  echo "$$name: $$(grep -E 'RSZ-0032|wires of' $(GRADE_ECO_DIR)/$$name.log | tr '\n' ' ')"; \
+	  grep -E "DRT-0199" $(GRADE_ECO_DIR)/$${name}_route.log | tail -1; \
+	done
+	cp $(GRADE_ECO_DIR)/eco.odb $@
+
+# -----------------------------------------------------------------------------
+# Release 1.3 final database and layout
+# -----------------------------------------------------------------------------
+
+grade-final: $(GRADE_RESULTS)/6_final.gds
+
+$(GRADE_RESULTS)/6_final.def: $(GRADE_RESULTS)/5_route.odb flow/final.tcl
+	$(call grade_step,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+
+$(GRADE_RESULTS)/6_final.gds: $(GRADE_RESULTS)/6_final.def
+	$(call grade_step,do-gds)
+
+$(GRADE_RESULTS)/6_final.odb: $(GRADE_RESULTS)/6_final.def
+
+# -----------------------------------------------------------------------------
+# Release 1.3 plan
+# -----------------------------------------------------------------------------
+
+# Setup endpoints of the grade placed (ideal clocks) and at global route,
+# and of the routed release 1.2 layout timed with the grade's constraints
+# alone, each at 800 and at 900 MHz, listed by unit and stage: every
+# endpoint that fails at 900 MHz or has under 139 ps at 800 MHz, and those
+# within GRADE_PLAN_NEAR ps of failing. The list fails on an endpoint that it
+# can't class, as on the case below.
+GRADE_PLAN_DIR     := $(GRADE_BUILD)/plan
+GRADE_PLAN_BELOW   := 700
+GRADE_PLAN_NEAR    := 700
+GRADE_PLAN_RUNS    := placed:placed:$(GRADE_RESULTS)/3_place.odb \
+                      global_route:global_route:$(GRADE_RESULTS)/5_1_grt.odb \
+                      release_1_2:extracted:$(RECOVERY_RESULTS)/6_final.odb
+GRADE_PLAN_SDCS    := 800:$(FUNC_SDC) 900:$(GRADE_FUNC_SDC)
+stage_classes       = python3 -B scripts/stage_classes.py --below800 $(GRADE_PLAN_BELOW) --below900 $(GRADE_PLAN_BELOW) \
+                        --near $(GRADE_PLAN_NEAR)
+
+.PHONY: grade-plan
+
+grade_stage_lists    = . $(GRADE_PLAN_DIR)/settings.sh && for run in $(1); do \
+	  name=$${run%%:*}; rest=$${run#*:}; stage=$${rest%%:*}; database=$${rest#*:}; \
+	  for timing in $(GRADE_PLAN_SDCS); do \
+	    clock=$${timing%%:*}; sdc=$${timing#*:}; \
+	    env SLACK_LIBS="$$SLOW_LIB_FILES" SLACK_DATABASE=$$database SLACK_STAGE=$$stage SLACK_SDC=$$sdc \
+	        SLACK_SPEF=$${database%.odb}.spef SLACK_BELOW=$(GRADE_PLAN_BELOW) \
+	        SLACK_OUTPUT=$(GRADE_PLAN_DIR)/$${name}_$$clock.tsv PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	        $(call layout_script,scripts/stage_slack.tcl,$(GRADE_PLAN_DIR)/$${name}_$$clock.log) || exit 1; \
+	  done; \
+	  $(stage_classes) --at800 $(GRADE_PLAN_DIR)/$${name}_800.tsv --at900 $(GRADE_PLAN_DIR)/$${name}_900.tsv \
+	      --title "of $$name" > $(GRADE_PLAN_DIR)/$$name.txt || { cat $(GRADE_PLAN_DIR)/$$name.txt; exit 1; }; \
+	  cat $(GRADE_PLAN_DIR)/$$name.txt; \
+	done
+
+$(GRADE_PLAN_DIR)/settings.sh: $(GRADE_CONFIG)
+	mkdir -p $(GRADE_PLAN_DIR)
+	$(call grade_step,print-SLOW_LIB_FILES) | sed -n "s/^\([A-Z0-9_]*\): \(.*\)$$/export \1='\2'/p" > $@
+
+grade-plan: $(GRADE_RESULTS)/5_1_grt.odb $(RECOVERY_RESULTS)/6_final.def $(GRADE_PLAN_DIR)/settings.sh
+	$(call grade_stage_lists,$(GRADE_PLAN_RUNS))
+	sed -f tests/cases/stage_classes_unknown_unit.sed $(GRADE_PLAN_DIR)/release_1_2_900.tsv > $(GRADE_PLAN_DIR)/case_unknown_unit.tsv
+	$(call expect_failure,$(stage_classes) --at800 $(GRADE_PLAN_DIR)/release_1_2_800.tsv --at900 $(GRADE_PLAN_DIR)/case_unknown_unit.tsv,$(GRADE_PLAN_DIR)/case_unknown_unit.log,^FAIL unclassified)
+
+# -----------------------------------------------------------------------------
+# Release 1.3 sign-off, checks and views
+# -----------------------------------------------------------------------------
+
+# The grade goes through the sign-off run of each workload and the own
+# checks. Its clock trees are judged with the ring input limit taken from its
+# period, and its hold cells are counted by class, beside the input port
+# buffers sized for hold.
+GRADE_CHECK_DIR    := $(BUILD)/checks-$(GRADE_NAME)
+GRADE_SIGNOFF      := $(BUILD)/signoff/mxu-900
+GRADE_LAYOUT_FILES := $(GRADE_RESULTS)/6_final.gds $(GRADE_SYNTH_NETLIST) $(GRADE_DESIGN) signoff/mxu.sources.toml \
+                      signoff/mxu-900.offsets.toml
+SIGNOFF_RECORD_GRADE ?=
+
+.PHONY: grade-offsets grade-signoff signoff-grade grade-checks grade-clock-trees grade-clock-tree-case \
+        grade-hold-cells grade-hold-cell-cases grade-handoff
+
+grade-checks: $(GRADE_LAYOUT_FILES)
+	status=0; \
+	$(MAKE) --no-print-directory check-floorplan measure-delay-line scan-shift-sim reset-x-check \
+	    CHECK_DIR=$(GRADE_CHECK_DIR) LAYOUT_DB=$(GRADE_RESULTS)/6_final.odb LAYOUT_SPEF=$(GRADE_RESULTS)/6_final.spef \
+	    SCAN_CHAINS=$(GRADE_CHAINS) SIM_NETLIST=$(GRADE_RESULTS)/6_final.v RESET_X_RTL="$(ECO_RTL_FILES)" || status=1; \
+	$(MAKE) --no-print-directory grade-clock-trees || status=1; \
+	$(MAKE) --no-print-directory grade-clock-tree-case || status=1; \
+	$(MAKE) --no-print-directory grade-hold-cells || status=1; \
+	$(MAKE) --no-print-directory grade-hold-cell-cases || status=1; \
+	exit $$status
+
+grade_clock_report  = $(call check_command,flow/grade_clock_report.tcl,$(2),PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+                        CLOCK_CORNER=$(1) CLOCK_DATABASE=$(2) CLOCK_SDC=$(GRADE_FUNC_SDC) \
+                        CLOCK_SPEF=$(GRADE_RESULTS)/6_final.spef)
+
+grade-clock-trees: $(GRADE_RESULTS)/6_final.odb flow/grade_clock_report.tcl $(CHECK_SETTINGS_FILE)
+	mkdir -p $(GRADE_CHECK_DIR)/clock_trees
+	status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  $(call grade_clock_report,$$corner,$(GRADE_RESULTS)/6_final.odb) > $(GRADE_CHECK_DIR)/clock_trees/$$corner.log 2>&1 || status=1; \
+	  sed -n '/^Clock trees at/,/^$$/p' $(GRADE_CHECK_DIR)/clock_trees/$$corner.log; \
+	  grep -E '^(PASS|FAIL) |^CLOCK TREES|^Ring input limit' $(GRADE_CHECK_DIR)/clock_trees/$$corner.log; \
+	done; \
+	exit $$status
+
+# The clock check must fail on a ring input register clocked ahead of its
+# clock gate and leaf buffer, past the grade's limit.
+grade-clock-tree-case: $(GRADE_RESULTS)/6_final.odb flow/grade_clock_report.tcl $(CHECK_SETTINGS_FILE)
+	$(call check_edit,$(GRADE_RESULTS)/6_final.odb,tests/cases/ring_register_early.tcl,$(GRADE_CHECK_DIR)/cases/ring_register_early.odb)
+	$(call expect_failure,$(call grade_clock_report,SS,$(GRADE_CHECK_DIR)/cases/ring_register_early.odb),$(GRADE_CHECK_DIR)/cases/ring_register_early.log,^FAIL +ring input)
+
+grade-hold-cells: $(GRADE_RESULTS)/6_final.def $(CHECK_SETTINGS_FILE)
+	mkdir -p $(GRADE_CHECK_DIR)
+	status=0; \
+	$(HOLD_CELL_COUNT) --netlist $(GRADE_RESULTS)/6_final.v $(HOLD_CELL_LIMITS) > $(GRADE_CHECK_DIR)/hold_cells.txt || status=1; \
+	cat $(GRADE_CHECK_DIR)/hold_cells.txt; \
+	. $(CHECK_SETTINGS_FILE) && python3 -B scripts/port_hold_buffers.py --netlist $(GRADE_RESULTS)/6_final.v \
+	    --lef $$SC_LEF $$ADDITIONAL_LEFS --hold-table $(GRADE_CHECK_DIR)/hold_cells.txt \
+	    > $(GRADE_CHECK_DIR)/port_hold_buffers.txt || status=1; \
+	cat $(GRADE_CHECK_DIR)/port_hold_buffers.txt; \
+	exit $$status
+
+# The count must fail on a netlist with a hold cell whose input has no
+# driver, and the list beside it on a hold table without its verdict.
+grade-hold-cell-cases: $(GRADE_RESULTS)/6_final.def $(CHECK_SETTINGS_FILE)
+	mkdir -p $(GRADE_CHECK_DIR)/cases
+	sed -f tests/cases/hold_cells_open_input.sed $(GRADE_RESULTS)/6_final.v > $(GRADE_CHECK_DIR)/cases/hold_cells_open_input.v
+	$(call expect_failure,$(HOLD_CELL_COUNT) --netlist $(GRADE_CHECK_DIR)/cases/hold_cells_open_input.v $(HOLD_CELL_LIMITS),$(GRADE_CHECK_DIR)/cases/hold_cells_open_input.log,^FAIL unclassified)
+	$(HOLD_CELL_COUNT) --netlist $(GRADE_RESULTS)/6_final.v | sed '/^HOLD CELLS/d' > $(GRADE_CHECK_DIR)/cases/hold_table_cut.txt
+	$(call expect_failure,. $(CHECK_SETTINGS_FILE) && python3 -B scripts/port_hold_buffers.py --netlist $(GRADE_RESULTS)/6_final.v \
+	    --lef $$SC_LEF $$ADDITIONAL_LEFS --hold-table $(GRADE_CHECK_DIR)/cases/hold_table_cut.txt,$(GRADE_CHECK_DIR)/cases/hold_table_cut.log,^FAIL .*no verdict)
+
+signoff-grade: $(GRADE_LAYOUT_FILES)
+	status=0; \
+	signoff run signoff/mxu-900.toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD)$(SIGNOFF_RECORD_GRADE),--record) \
+	    --out $(GRADE_SIGNOFF) || status=1; \
+	signoff run signoff/mxu-900-shift.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(GRADE_SIGNOFF)-shift || status=1; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
+	exit $$status
+
+# The grade alone, for its closure runs from a clean checkout.
+grade-signoff: signoff-grade
+
+# Views of the grade, whose abstract must equal that of release 1.0 in its
+# outline and pins. Its timing views come from its own constraints.
+GRADE_HANDOFF_DIR  := $(BUILD)/handoff-$(GRADE_NAME)
+
+grade-handoff: $(GRADE_LAYOUT_FILES)
+	$(MAKE) --no-print-directory $(HANDOFF_DIR)/mxu.lef
+	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(GRADE_RESULTS) HANDOFF_DIR=$(GRADE_HANDOFF_DIR) \
+	    HANDOFF_CONSTRAINTS=$(GRADE_SDC_DIR) \
+	    IR_DIR_func=$(GRADE_SIGNOFF)/ir IR_DIR_shift=$(GRADE_SIGNOFF)-shift/ir IR_START_DEF=$(ECO_RESULTS)/6_final.def
+	python3 -B scripts/compare_lef.py $(HANDOFF_DIR)/mxu.lef $(GRADE_HANDOFF_DIR)/mxu.lef --macro $(TOP) \
+	    | tee $(GRADE_HANDOFF_DIR)/lef_compare.log
+	$(call expect_failure,sed -f tests/cases/handoff_lef_pin.sed $(GRADE_HANDOFF_DIR)/mxu.lef \
+	    | python3 -B scripts/compare_lef.py $(HANDOFF_DIR)/mxu.lef /dev/stdin --macro $(TOP),$(GRADE_HANDOFF_DIR)/lef_pin_case.log,^FAIL pin core_clk)
+
+# -----------------------------------------------------------------------------
+# Release 1.3 in continuous integration
+# -----------------------------------------------------------------------------
+
+# The grade runs through placement with its own constraints: the constraint,
+# macro and supply check on the globally placed database, the proof of the
+# placed netlist against the release 1.1 sources, the early sign-off and the
+# floorplan and scan check on the placed one.
+GRADE_GLOBAL_PLACED := $(GRADE_RESULTS)/3_3_place_gp.odb
+GRADE_PLACED_NETLIST := $(GRADE_RESULTS)/3_place.v
+GRADE_PLACED_DEF   := $(BUILD)/ci/$(GRADE_NAME)_3_place.def
+
+.PHONY: grade-check-placed grade-equivalence-placed grade-equivalence-proof grade-signoff-early grade-check-floorplan
+
+grade-check-placed: $(GRADE_RESULTS)/3_place.odb
+	$(call placed_check,$(GRADE_GLOBAL_PLACED),$(GRADE_FUNC_SDC),$(BUILD)/ci/$(GRADE_NAME)_check_placed.log)
+
+$(GRADE_PLACED_NETLIST): $(GRADE_RESULTS)/3_place.odb
+	$(call write_layout_netlist,$<,$@)
+
+# The proof runs as a target without prerequisites, so that the release 1.1
+# sources and the grade's synthesis folder, which it takes in place of those
+# of release 1.0, reach no other rule.
+grade-equivalence-placed: $(GRADE_PLACED_NETLIST) $(ECO_RTL_FILES)
+	$(MAKE) --no-print-directory grade-equivalence-proof
+
+grade-equivalence-proof: RTL_FILES := $(ECO_RTL_FILES)
+grade-equivalence-proof: SYNTH_DIR := $(GRADE_BUILD)/synth
+grade-equivalence-proof: EQ_NETLIST := $(GRADE_PLACED_NETLIST)
+grade-equivalence-proof: EQ_REAL = $(realpath $(GRADE_BUILD))/equivalence
+grade-equivalence-proof:
+	$(equivalence)
+
+$(GRADE_PLACED_DEF): $(GRADE_RESULTS)/3_place.odb
+	mkdir -p $(dir $@)
+	$(call write_layout_def,$<,$@)
+
+grade-signoff-early: $(GRADE_PLACED_DEF) signoff/mxu-900.offsets.toml $(GRADE_DESIGN)
+	signoff run signoff/mxu-900.toml --early $(GRADE_PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-early-$(GRADE_NAME)
+
+grade-check-floorplan: $(GRADE_RESULTS)/3_place.odb $(CHECK_SETTINGS_FILE)
+	$(MAKE) --no-print-directory check-floorplan CHECK_DIR=$(BUILD)/ci/checks-$(GRADE_NAME) LAYOUT_DB=$(GRADE_RESULTS)/3_place.odb \
+	    SCAN_CHAINS=$(GRADE_CHAINS)
+
+# -----------------------------------------------------------------------------
+# Release 1.3 records
+# -----------------------------------------------------------------------------
+
+# Setup endpoints of the routed grade by unit and stage, and its threshold
+# mix and power by class from its sign-off power runs. The tables of the run
+# records and the README are taken from these files.
+GRADE_MACRO_ADDED_MW := 6.75
+
+.PHONY: grade-report
+
+grade-report: $(GRADE_RESULTS)/6_final.def $(GRADE_PLAN_DIR)/settings.sh
+	$(call grade_stage_lists,routed:extracted:$(GRADE_RESULTS)/6_final.odb)
+	python3 -B scripts/threshold_mix.py --instances $(GRADE_SIGNOFF)/power/instances.tsv --title "of the grade" \
+	    | tee $(GRADE_PLAN_DIR)/threshold_mix.txt
+	$(call expect_failure,python3 -B scripts/threshold_mix.py --instances tests/cases/threshold_mix_unknown.tsv,$(GRADE_PLAN_DIR)/threshold_mix_case.log,^FAIL no threshold)
+	python3 -B scripts/power_classes.py --instances $(GRADE_SIGNOFF)/power/instances.tsv --macro-added-mw $(GRADE_MACRO_ADDED_MW) \
+	    --figure-mw $$(python3 -c "import json; print(json.load(open('$(GRADE_SIGNOFF)/report.json'))['figures']['power_mw'])") \
+	    --title "of the grade, six-pass window" | tee $(GRADE_PLAN_DIR)/power.txt
+	python3 -B scripts/power_classes.py --instances $(GRADE_SIGNOFF)-shift/power/instances.tsv \
+	    --figure-mw $$(python3 -c "import json; print(json.load(open('$(GRADE_SIGNOFF)-shift/report.json'))['figures']['power_mw'])") \
+	    --title "of the grade, shift window" | tee -a $(GRADE_PLAN_DIR)/power.txt
+
+# Picture of the routed grade, without the M8 and M9 straps.
+GRADE_PICTURE      := $(GRADE_BACKEND)/layout.png
+
+.PHONY: grade-picture
+
+grade-picture: $(GRADE_PICTURE)
+
+$(GRADE_PICTURE): $(GRADE_RESULTS)/6_final.def flow/picture.tcl
+	mkdir -p $(dir $@)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/picture.tcl > $(GRADE_BACKEND)/picture.log 2>&1 \
+	    || (tail -5 $(GRADE_BACKEND)/picture.log; false)

@@ -55,6 +55,16 @@ run_step recovery-early      make recovery-signoff-early
 run_step recovery-floorplan  make recovery-check-floorplan
 
 # -----------------------------------------------------------------------------
+# 900 MHz grade through placement
+# -----------------------------------------------------------------------------
+
+run_step grade-place         make grade-place
+run_step grade-placed        make grade-check-placed
+run_step grade-equivalence   make grade-equivalence-placed
+run_step grade-early         make grade-signoff-early
+run_step grade-floorplan     make grade-check-floorplan
+
+# -----------------------------------------------------------------------------
 # Tally
 # -----------------------------------------------------------------------------
 
