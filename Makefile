@@ -256,8 +256,9 @@ signoff/mxu.offsets.toml: $(FLOW_RESULTS)/3_place.odb scripts/scan_offsets.py
 # workload's power and drop (all else in that variant equals the first run),
 # then the project's own checks. Every part runs even after a failure.
 # SIGNOFF_RECORD=1 writes the figures of the first run to runs/signoff.csv,
-# and SIGNOFF_RECORD_RECOVERY=1 those of release 1.2 alone, so that the
-# other releases are held to their recorded figures.
+# SIGNOFF_RECORD_RECOVERY=1 those of release 1.2 alone and
+# SIGNOFF_RECORD_GRADE=1 those of the 900 MHz grade alone, so that the other
+# releases are held to their recorded figures.
 SIGNOFF_RECORD     ?=
 SIGNOFF_RECORD_RECOVERY ?=
 
@@ -266,6 +267,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-recovery || status=1; \
+	$(MAKE) --no-print-directory signoff-grade || status=1; \
 	exit $$status
 
 signoff-base: $(FLOW_RESULTS)/6_final.gds signoff/mxu.sources.toml signoff/mxu.offsets.toml
