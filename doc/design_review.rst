@@ -391,3 +391,111 @@ the layout that answers them, covers each.
      - None needed: the macros' setup is 50 ps against over 1 ns of
        period, and their hold is met in every mode and corner.
      - sign-off ``slack``
+
+7 Review of the 900 MHz grade
+=============================
+
+The 900 MHz grade (specification, section 14) was reviewed twice. Its
+section of the specification was reviewed before any work on it (G1 to
+G3), and its timing plan (run 20) was reviewed independently of its
+design before its first sign-off run (R27 to R33), against the
+requirements, the architecture, the grade's constraints, limits and
+sign-off configuration, its clock schedule hook and the routed database of
+the first grade layout. It covered the port budgets at the new period, the
+ring span, the macro paths, the divided clock, the port registers' window
+of 55.6 ps, power and static drop at the higher clock, and hold at FF with
+faster cells. The cases below were found, and each is covered as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The ring budgets are the neighbour's own budget plus about 88 ps of
+       wire, so neighbours of the same grade would give about 139 ps more
+       on the ring and the streams than the port delays that the grade
+       keeps in picoseconds.
+     - minor
+     - The delays stay as locked, which is stricter, since every port has
+       a register at its edge and the grade can sit beside blocks that
+       were not budgeted again. The ring input keeps about 357 ps after
+       its clock lead.
+     - sign-off ``sdc``, ``slack`` and ``clocks`` of ``mxu-900``
+   * - G2
+     - The clocks check allows 5% of 1.111 ns (55.6 ps), while the release
+       1.2 schedule aims the ring stage up to 50 ps ahead at SS and its
+       own check allows 57.5 ps.
+     - minor
+     - The schedule's aim and the own check's limit are derived from the
+       period: aim 22.2 ps at FF, limit 50.6 ps.
+     - sign-off ``clocks``; ``grade-clock-trees``, seen to fail at 79.2 ps
+       on a ring register clocked ahead of its gate
+   * - G3
+     - Each element stage was sized for about 1.05 ns of logic and has
+       about 0.91 ns, so the shortfall is every element stage.
+     - minor
+     - The plan is made from the grade's own synthesis and a list of every
+       endpoint under 139 ps of 800 MHz slack, by unit and stage.
+     - ``grade-plan`` (run 20); own SLVT share check
+   * - R27
+     - The grade took the release 1.1 design description, whose core_clk
+       is 1.25 ns. Every bench run, the power workload among them, takes
+       its period from it, so the power and drop would be those of
+       800 MHz, and the power check fails its period item.
+     - major
+     - The grade has its own design description with 1.111 and 2.222 ns.
+     - sign-off ``power`` and ``ir`` of ``mxu-900``
+   * - R28
+     - With the routed hold margin of 5 ps, the last routing of the first
+       grade layout left ``ring_in_data[277]`` at +3.9 ps in capture at
+       FF, under the 4 ps goal.
+     - major
+     - The grade's routed hold margin is 6 ps.
+     - sign-off ``slack`` and the hold goal of ``mxu-900``;
+       ``grade-hold-cells``
+   * - R29
+     - The schedule stopped on the ring registers' mean, while the clocks
+       check and the own check judge each register. A mean at its 44.4 ps
+       limit would put the earliest register at about 55 to 59 ps after
+       routing.
+     - minor
+     - The schedule stops on the earliest ring register at SS, at the own
+       check's limit less 8 ps (42.6 ps).
+     - sign-off ``clocks``; ``grade-clock-trees``
+   * - R30
+     - The ring input budget of the plan counts the stage's registers but
+       not its eight clock gates, whose enable path from ``ring_in_valid``
+       has about 207 ps at SS, and lost 56 ps when its port buffer was
+       sized for hold.
+     - minor
+     - None needed on the layout. The plan gives the gates' budget beside
+       the registers'.
+     - sign-off ``slack`` and the setup goal of ``mxu-900``
+   * - R31
+     - The port buffer sizing keeps a hold buffer while setup keeps 20 ps,
+       so a port path could end between 20 and 25 ps and miss the setup
+       goal while passing the slack check.
+     - minor
+     - None made: the sizing script is shared with release 1.2 and stays
+       as it is. The port paths of the grade stand well above the goal.
+     - the setup goal of ``mxu-900``; port sizing log
+   * - R32
+     - The macro path figures rest on the macros' typical-only Liberty
+       views, and the derate of the constraints covers their cell delays
+       but not their 50 ps setup and hold checks.
+     - minor
+     - The records mark the macro figures as estimates. A 10% derate on
+       the checks would take about 5 ps, inside the margins.
+     - sign-off ``slack`` and ``sdc``
+   * - R33
+     - ``make signoff`` runs the grade's shift configuration for power and
+       drop only, which does not judge its power goal.
+     - minor
+     - The shift goal is judged by a whole run of the shift configuration,
+       recorded beside the release run.
+     - whole run of ``mxu-900-shift``
