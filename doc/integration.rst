@@ -35,8 +35,9 @@ The views of release 1.0 are written from the routed database of its
 signed-off run into ``build/handoff`` by ``make handoff``, and those of
 release 1.1 from the ECO layout into ``build/handoff-drain_stall`` by ``make
 eco-handoff``, and those of release 1.2 into ``build/handoff-recovery`` by
-``make recovery-handoff``. None of them is kept in the repository. The files of each
-release are listed below.
+``make recovery-handoff``. The views of the 900 MHz grade (release 1.3) are
+written into ``build/handoff-grade900`` by ``make grade-handoff``. None of
+them is kept in the repository. The files of each release are listed below.
 
 ============================== ===================================================================
 File                           Content
@@ -77,6 +78,31 @@ have no hold arc. They are meant for a parent that bounds each raw reset by a
 maximum delay of one period of its domain that ignores clock latency, as the
 block's constraints do.
 
+The 800 MHz releases and the 900 MHz grade share the outline, the pins,
+the pin order and the abstract, so either drops into the same place in the
+chip. Their timing views differ and must not be mixed. The table gives the
+views of each grade.
+
+=================================== ============================= ==================================
+View                                800 MHz (releases 1.0 to 1.2) 900 MHz grade (release 1.3)
+=================================== ============================= ==================================
+``mxu.lef``                         equal in outline and pins     equal in outline and pins
+``mxu.gds``, ``mxu.v``,             of each release's layout      of the grade's layout
+``mxu_{SS,TT,FF}.spef``,
+``mxu_scan_chains.txt``
+``mxu_{func,shift,capture}_*.lib``  core_clk 1.25 ns, ctrl_clk    core_clk 1.111 ns, ctrl_clk
+                                    2.5 ns                        2.222 ns
+``mxu_{func,shift,capture}.sdc``    from ``constraints/``         from ``constraints/mxu-900/``,
+                                                                  resets bounded to 1.111 and
+                                                                  2.222 ns
+``ir/``                             sign-off drop files of each   sign-off drop files of the grade,
+                                    release                       at 900 MHz activity
+=================================== ============================= ==================================
+
+The grade's models are valid only with ``core_clk`` at 1.111 ns or slower
+and the port delays of the specification. The shift and capture views
+differ from the 800 MHz ones only by the grade's layout and reset bounds.
+
 2.2 Rebuilding
 --------------
 
@@ -95,6 +121,8 @@ Target           Result
                  comparison of its abstract with that of release 1.0 in outline and pins
 ``recovery-``    The same for the release 1.2 layout in ``build/handoff-recovery``, and the
 ``handoff``      comparison of its abstract with that of release 1.0 in outline and pins
+``grade-``       The same for the 900 MHz grade in ``build/handoff-grade900``, from its own
+``handoff``      constraints, and the comparison of its abstract with that of release 1.0
 ================ =================================================================================
 
 The views follow the layout by a hash of its files, and the drop maps come

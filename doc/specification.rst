@@ -829,3 +829,127 @@ port delays take as reference can differ between the layout tool and
 sign-off by tens of picoseconds. The routed repair in shift holds the outputs
 to the latest late arrival among the registers within 5 ps of the one
 nearest the mean.
+
+14 Release 1.3, the 900 MHz grade
+=================================
+
+14.1 Purpose
+------------
+
+Release 1.3 is a speed grade of the block for the tile's faster parts. It
+runs ``core_clk`` at 900 MHz with the function of release 1.1, synthesized
+again from the same RTL at the grade's clock and laid out in the outline,
+pins and pin order of releases 1.0 to 1.2, so its abstract replaces theirs
+unchanged and only its timing models differ. Releases 1.0 to 1.2 stay as
+they are at 800 MHz.
+
+14.2 Clocks
+-----------
+
+The grade's clocks are listed below. The uncertainties, the test clock and
+its stagger are those of section 9.1.
+
+========= ========== ========= ================== ==================
+Mode      Clock      Period    Setup uncertainty  Hold uncertainty
+========= ========== ========= ================== ==================
+func      core_clk   1.111 ns  38 ps              8 ps
+func      ctrl_clk   2.222 ns  38 ps              8 ps
+shift     test_clk   4.0 ns    120 ps             8 ps
+capture   test_clk   4.0 ns    120 ps             8 ps
+========= ========== ========= ================== ==================
+
+Every bound that the constraints derive from a period takes the grade's:
+the raw resets are bounded to 1.111 ns (``core_rst_n``) and 2.222 ns
+(``ctrl_rst_n``) in every mode. The grade's constraints stand in
+``constraints/mxu-900`` and its design description, which the testbench
+and the power workload take their periods from, states the same periods.
+
+14.3 Port budgets
+-----------------
+
+The port delays stay in nanoseconds as section 9.2 gives them, which is
+stricter than shares of the shorter period, because every port has a
+register at its edge and the grade can sit beside blocks that were not
+budgeted again. The table gives what each leaves inside the block at
+1.111 ns after the setup uncertainty.
+
+=================== ============ ============== ==============
+Interface           Delay        Left at        Left at
+                                 1.111 ns       1.25 ns
+=================== ============ ============== ==============
+Load stream         0.50 ns      573 ps         712 ps
+Drain stream        0.56 ns      513 ps         652 ps
+Ring in             0.675 ns     398 ps         537 ps
+Ring out            0.625 ns     448 ps         587 ps
+Control             1.0 ns       1,184 ps       1,462 ps
+=================== ============ ============== ==============
+
+The ring input stage is clocked ahead of the mean arrival that the port
+delays count from (14.5), which takes its lead off the 398 ps of its
+registers. The stage's eight clock gates take ``ring_in_valid`` on their
+enables, and with their own clock earlier still and 69 ps of setup they
+have about 207 ps from the pin at SS.
+
+14.4 Build rule
+---------------
+
+The release 1.1 sources are synthesized with the grade's functional
+constraints, and the netlist goes through the flow as the variant
+``grade900``, with its own settings (``flow/grade900.mk``), constraints and
+build folder (``build/grade900``). Up to placement its settings are those
+of release 1.2. It shares every script of the earlier releases that it does
+not change. Its own hooks and settings are listed below.
+
+============================== ==============================================================
+Hook or setting                Change from release 1.2
+============================== ==============================================================
+``constraints/mxu-900``        The constraints of section 9 at the periods of 14.2
+``grade_cts.tcl``              Ring input lead derived from the period (14.5)
+``grade_eco_design.tcl``       Slew and capacitance repair after routing in capture, where the
+                               scan enable nets switch
+Routed hold margin             6 ps on missed ends only, for port buffers and repair (14.6)
+``grade_clock_report.tcl``     Ring input limit derived from the period (14.5)
+============================== ==============================================================
+
+14.5 Clock schedule
+-------------------
+
+The schedule is that of section 13.3 with the ring input stage's lead taken
+from the clocks check's window of 5% of the period, 55.6 ps. The hook adds
+common delay behind every root mux while the ring registers lag a lead of
+40% of the window at FF (22.2 ps), and stops before one more buffer would
+take the earliest ring register at SS past the own check's limit less 8 ps
+for the routed wires (42.6 ps). The own clock tree check allows the window
+less 5 ps (50.6 ps), for every ring register at every corner.
+
+14.6 Hold repair
+----------------
+
+The margins are those of section 13.4, except that the routed port buffer
+sizing and repair steps work to 6 ps on missed ends only. At 5 ps the last
+routing of the first grade layout left a ring input at +3.9 ps in capture at
+FF, against the hold goal of 4 ps.
+
+14.7 Timing models and views
+----------------------------
+
+The grade's views are built by ``make grade-handoff`` into
+``build/handoff-grade900``: GDS, abstract, Liberty models per mode and
+corner, SPEF, constraints, netlist, pin order, chain description and drop
+maps. The abstract equals that of release 1.0 in outline and pins. The
+Liberty models and constraints are those of the grade, written from its
+own constraints at 1.111 and 2.222 ns, and must not be mixed with the
+800 MHz views. The integration notes list which views belong to which
+grade.
+
+14.8 Power
+----------
+
+Power scales with the clock. The macro estimates of section 8.4 become
+1.35 mW for each operand buffer and 2.81 mW for each accumulator, and stay
+zero in shift. The sign-off configuration adds 1.125 mW to each operand
+buffer's own Liberty power (1.0 mW at 800 MHz, scaled by 900/800), which
+brings every operand buffer to at least 1.35 mW. The accumulators' Liberty
+power, about 4.95 mW at 900 MHz, stays over their estimate. The power
+workload runs at the grade's period, so its window and activity follow the
+grade's clock.
