@@ -1478,8 +1478,9 @@ grade-plan: $(GRADE_RESULTS)/5_1_grt.odb $(RECOVERY_RESULTS)/6_final.def $(GRADE
 # buffers sized for hold.
 GRADE_CHECK_DIR    := $(BUILD)/checks-$(GRADE_NAME)
 GRADE_SIGNOFF      := $(BUILD)/signoff/mxu-900
+# The frozen check compares the grade with the routed release 1.1 layout.
 GRADE_LAYOUT_FILES := $(GRADE_RESULTS)/6_final.gds $(GRADE_SYNTH_NETLIST) $(GRADE_DESIGN) signoff/mxu.sources.toml \
-                      signoff/mxu-900.offsets.toml
+                      signoff/mxu-900.offsets.toml $(ECO_RESULTS)/6_final.def
 SIGNOFF_RECORD_GRADE ?=
 
 .PHONY: grade-offsets grade-signoff signoff-grade grade-checks grade-clock-trees grade-clock-tree-case \
