@@ -1446,9 +1446,9 @@ stage_classes       = python3 -B scripts/stage_classes.py --below800 $(GRADE_PLA
 .PHONY: grade-plan
 
 grade_stage_lists    = . $(GRADE_PLAN_DIR)/settings.sh && for run in $(1); do \
-	  name=$${run%%:*}; rest=$${run#*:}; stage=$${rest%%:*}; database=$${rest#*:}; \
+	  set -- $$(echo $$run | tr ':' ' '); name=$$1; stage=$$2; database=$$3; \
 	  for timing in $(GRADE_PLAN_SDCS); do \
-	    clock=$${timing%%:*}; sdc=$${timing#*:}; \
+	    clock=$$(echo $$timing | cut -d: -f1); sdc=$$(echo $$timing | cut -d: -f2); \
 	    env SLACK_LIBS="$$SLOW_LIB_FILES" SLACK_DATABASE=$$database SLACK_STAGE=$$stage SLACK_SDC=$$sdc \
 	        SLACK_SPEF=$${database%.odb}.spef SLACK_BELOW=$(GRADE_PLAN_BELOW) \
 	        SLACK_OUTPUT=$(GRADE_PLAN_DIR)/$${name}_$$clock.tsv PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
@@ -1553,7 +1553,7 @@ grade-signoff: signoff-grade
 # outline and pins. Its timing views come from its own constraints.
 GRADE_HANDOFF_DIR  := $(BUILD)/handoff-$(GRADE_NAME)
 
-grade-handoff: $(GRADE_LAYOUT_FILES)
+grade-handoff: $(GRADE_LAYOUT_FILES) $(FLOW_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory $(HANDOFF_DIR)/mxu.lef
 	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(GRADE_RESULTS) HANDOFF_DIR=$(GRADE_HANDOFF_DIR) \
 	    HANDOFF_CONSTRAINTS=$(GRADE_SDC_DIR) \
