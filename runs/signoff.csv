@@ -35,6 +35,24 @@ mxu-900,setup_slack_ns,0
 mxu-900,synth_cells,24596
 mxu-900,timed_endpoints,37458
 mxu-900,wire_length_um,270610
+mxu-900-shift,bench_shift_window_end_ns,6007
+mxu-900-shift,bench_shift_window_start_ns,4807
+mxu-900-shift,bench_three_pass_chunk_cycles,3072
+mxu-900-shift,bench_workload_window_end_ns,28121
+mxu-900-shift,bench_workload_window_start_ns,512
+mxu-900-shift,cell_area_um2,4450.84
+mxu-900-shift,core_area_um2,14614.1
+mxu-900-shift,die_area_um2,15182
+mxu-900-shift,excepted_endpoints,58
+mxu-900-shift,exceptions,17
+mxu-900-shift,hold_slack_ns,0.00596
+mxu-900-shift,max_delays_ns,3.333
+mxu-900-shift,period_ns,1.111
+mxu-900-shift,power_mw,8.87322
+mxu-900-shift,setup_slack_ns,0
+mxu-900-shift,synth_cells,24596
+mxu-900-shift,timed_endpoints,37458
+mxu-900-shift,wire_length_um,270610
 mxu-drain-stall,bench_shift_window_end_ns,6604
 mxu-drain-stall,bench_shift_window_start_ns,5404
 mxu-drain-stall,bench_three_pass_chunk_cycles,3072
