@@ -398,7 +398,7 @@ the layout that answers them, covers each.
 The 900 MHz grade (specification, section 14) was reviewed twice. Its
 section of the specification was reviewed before any work on it (G1 to
 G3), and its timing plan (run 20) was reviewed independently of its
-design before its first sign-off run (R27 to R33), against the
+design before its recorded sign-off run (R27 to R33), against the
 requirements, the architecture, the grade's constraints, limits and
 sign-off configuration, its clock schedule hook and the routed database of
 the first grade layout. It covered the port budgets at the new period, the
@@ -433,8 +433,8 @@ faster cells. The cases below were found, and each is covered as listed.
      - minor
      - The schedule's aim and the own check's limit are derived from the
        period: aim 22.2 ps at FF, limit 50.6 ps.
-     - sign-off ``clocks``; ``grade-clock-trees``, seen to fail at 79.2 ps
-       on a ring register clocked ahead of its gate
+     - sign-off ``clocks``; ``grade-clock-trees``, seen to fail on a ring
+       register clocked 79.1 ps ahead of the mean
    * - G3
      - Each element stage was sized for about 1.05 ns of logic and has
        about 0.91 ns, so the shortfall is every element stage.

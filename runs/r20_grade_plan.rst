@@ -171,8 +171,10 @@ cells is under 0.02 mW, so the threshold mix does not bear on it.
 
 The plan went to one reviewer who had no part in it. Its findings and
 what they changed stand in the design review as R27 to R33 (section 7),
-with G1 to G3 of the grade's review of the specification. Four changed
-the plan before the grade's first sign-off run:
+with G1 to G3 of the grade's review of the specification. This section
+was written after the first grade layout of run 21, on whose report the
+second finding below rests. Four findings changed the plan before the
+recorded sign-off of run 22:
 
 * The grade has a design description of its own with its periods (1.111
   and 2.222 ns), because the bench and the power workload take their clock
