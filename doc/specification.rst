@@ -953,3 +953,17 @@ brings every operand buffer to at least 1.35 mW. The accumulators' Liberty
 power, about 4.95 mW at 900 MHz, stays over their estimate. The power
 workload runs at the grade's period, so its window and activity follow the
 grade's clock.
+
+The table gives the sign-off power and static drop of the grade (run 22)
+beside those of release 1.2 at 800 MHz (run 19).
+
+============================== ================== ==================
+Figure                         Release 1.2        Grade
+============================== ================== ==================
+Power, six-pass window         41.74 mW           46.99 mW
+Macros, six-pass window        23.87 mW           26.84 mW
+Power, shift window            8.69 mW            8.87 mW
+Static drop, functional        1.31%              1.46% (10.3 mV)
+Static drop, shift             0.27%              0.30% (2.1 mV)
+============================== ================== ==================
+
