@@ -15,7 +15,9 @@ Runs 1 to 5 used the first outline (die 203.4 by 93.7 um, 41.3% starting
 utilization), and runs 6 on the outline fixed at RTL freeze (die 181.386 by
 83.700 um, 52.06%) with the chip's 50 um checkerboard of bumps. Runs 13 to 15
 are release 1.1, the drain stall ECO on the routed database of release 1.0,
-and runs 16 to 19 release 1.2, a new layout of the release 1.1 netlist.
+runs 16 to 19 release 1.2, a new layout of the release 1.1 netlist, and
+runs 20 to 22 release 1.3, the 900 MHz grade. Setup slack of the grade is
+at its period of 1.111 ns.
 Setup slack is at SS with 5% OCV and the functional uncertainty, hold is the
 worst of the SS and FF corners. "Flow" figures come from the layout flow's
 own timer with both corners loaded, "sign-off" figures from the sign-off
@@ -215,3 +217,33 @@ command on the extracted layout. Cell area counts standard cells only.
      - 0
      - 4,630 (1.0), 4,645 (1.1), 4,375 (1.2)
      - `r19_release_1_2.rst`
+   * - 20
+     - grade, release 1.1 netlist synthesized at 1.111 ns; 1.2 routed
+     - timing plan at placement, global route and on the 1.2 layout
+     - +29.0 (flow, global route); 1.2 layout -102.3
+     - 0; 1.2 layout -3,226
+     - n/a
+     - 0
+     - n/a
+     - 4,425 (global route)
+     - `r20_grade_plan.rst`
+   * - 21
+     - grade layouts a and b
+     - whole sign-off; slew, hold margin, periods and frozen input fixed
+     - +41.7 (a), +38.8 (b), func SS
+     - 0
+     - +4.8 (a), +6.0 (b)
+     - 0
+     - 0
+     - 4,451 (b)
+     - `r21_grade_layouts.rst`
+   * - 22
+     - releases 1.0 to 1.3, clean checkout of ``e9853d9``
+     - whole sign-off of all four, grade recorded, release run
+     - +55.8 (1.0), +55.7 (1.1), +54.7 (1.2), +38.8 (1.3), func SS
+     - 0
+     - +4.6 (1.0), +6.3 (1.1), +4.4 (1.2), +6.0 (1.3)
+     - 0
+     - 0
+     - 4,630 (1.0), 4,645 (1.1), 4,375 (1.2), 4,451 (1.3)
+     - `r22_release_1_3.rst`
