@@ -390,3 +390,39 @@ Core reset       No stall count                 Restarts the drain stall count a
 Release 1.2 is a new layout of the release 1.1 RTL. Its ports, registers, ID
 and behaviour are those of release 1.1, and everything in this document
 holds for it unchanged.
+
+Release 1.3, the 900 MHz grade, and release 1.4, a layout of the release 1.1
+netlist with spare cells, have the ports, registers, ID and behaviour of
+release 1.1 too.
+
+Release 1.4.1 is a metal revision of release 1.4. It adds a global interrupt
+mask and changes nothing else. The differences from release 1.1 are listed
+below.
+
+================ ============================== ==============================================
+Item             Release 1.1                    Release 1.4.1
+================ ============================== ==============================================
+ID               0x4D58_0202, version 2         0x4D58_0302, version 3
+IRQ_ENABLE       Bits 4:0, bits 31:5 read 0     Bits 4:0 as in release 1.1, and bit 31
+                                                MASK_ALL, RW, reset 0
+``irq``          Registered OR of EVENTS AND    Registered value of the OR of EVENTS AND
+                 IRQ_ENABLE bits 4:0            IRQ_ENABLE bits 4:0, AND NOT MASK_ALL
+================ ============================== ==============================================
+
+MASK_ALL follows the access rules of section 3.3: a write changes it only
+when its byte strobe 3 is set, and a write without strobe 3 keeps it, whatever
+the other strobes change. It reads back in bit 31 of IRQ_ENABLE, and every
+other bit from 30 to 5 still reads 0.
+
+MASK_ALL holds ``irq`` low and leaves EVENTS and the enable bits 4:0 as they
+are. Like a change of EVENTS or of the enable bits, a change of MASK_ALL
+reaches ``irq`` one ctrl_clk cycle after the register. With an enabled event
+pending, ``irq`` is 1. A write that sets MASK_ALL has its write handshake in
+cycle H (section 3.4); MASK_ALL reads 1 from cycle H + 1, ``irq`` is still 1
+in cycle H + 1, and ``irq`` is 0 from cycle H + 2. A write that clears
+MASK_ALL with an enabled event still pending has the same timing: ``irq`` is
+0 in cycle H + 1 and 1 again from cycle H + 2.
+
+A control reset clears MASK_ALL with the other RW fields (section 6.3). A core
+reset alone leaves it as it is. In the first cycle after either reset ends, an
+access of IRQ_ENABLE is handled as section 6.5 lists.

@@ -300,3 +300,72 @@ def drain_beats(c_matrix):
         column = 2 * (beat % 8)
         beats.append(c_matrix[row][column] | (c_matrix[row][column + 1] << 32))
     return beats
+
+
+# -----------------------------------------------------------------------------
+# Interrupt output
+# -----------------------------------------------------------------------------
+
+REGISTER_ID = 0x00
+REGISTER_EVENTS = 0x14
+REGISTER_IRQ_ENABLE = 0x18
+
+MASK_ALL = 1 << 31
+
+# Release: ID value, EVENTS and IRQ_ENABLE bits, MASK_ALL present
+RELEASES = {
+    "1.0":   (0x4D580102, 0x0F, False),
+    "1.1":   (0x4D580202, 0x1F, False),
+    "1.2":   (0x4D580202, 0x1F, False),
+    "1.3":   (0x4D580202, 0x1F, False),
+    "1.4":   (0x4D580202, 0x1F, False),
+    "1.4.1": (0x4D580302, 0x1F, True),
+}
+
+
+class InterruptModel:
+    """ID, EVENTS, IRQ_ENABLE and irq of one release, cycle by cycle on ctrl_clk.
+
+    The attributes hold the values seen in the current cycle.
+    """
+
+    def __init__(self, release):
+        self.id_value, self.event_bits, self.has_mask_all = RELEASES[release]
+        self.reset()
+
+    def reset(self):
+        """Values in the first cycle after a ctrl reset."""
+        self.events = 0
+        self.enable = 0
+        self.mask_all = 0
+        self.irq = 0
+
+    def read(self, address):
+        if address == REGISTER_ID:
+            return self.id_value
+        if address == REGISTER_EVENTS:
+            return self.events
+        if address == REGISTER_IRQ_ENABLE:
+            return (self.mask_all << 31) | self.enable
+        raise ValueError(f"register {address:#04x} is not modelled")
+
+    def cycle(self, events_set=0, write=None):
+        """Advance one cycle and return irq of the next one.
+
+        events_set holds the EVENTS bits raised in this cycle, and write is
+        (address, data, strobe) of a write handshake in this cycle, or None.
+        """
+        address, data, strobe = write if write else (None, 0, 0)
+        irq = int(bool(self.events & self.enable) and not self.mask_all)
+
+        events_clear = data if address == REGISTER_EVENTS and strobe & 0x1 else 0
+        self.events = ((self.events & ~events_clear) | events_set) & self.event_bits
+
+        if address == REGISTER_IRQ_ENABLE:
+            if strobe & 0x1:
+                self.enable = data & self.event_bits
+            if strobe & 0x8 and self.has_mask_all:
+                self.mask_all = (data >> 31) & 1
+
+        self.irq = irq
+        return irq

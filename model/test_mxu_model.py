@@ -401,5 +401,142 @@ class CaseFileTest(unittest.TestCase):
                 self.assertEqual(case_file.read(), text, f"tests/cases/{name} differs from model/make_cases.py")
 
 
+# -----------------------------------------------------------------------------
+# Interrupt output
+# -----------------------------------------------------------------------------
+
+DONE = 0x01
+TLAST_ERROR = 0x04
+DRAIN_STALL = 0x10
+
+IRQ_ENABLE = model.REGISTER_IRQ_ENABLE
+EVENTS = model.REGISTER_EVENTS
+MASK_ALL = model.MASK_ALL
+
+
+def pending_event(release):
+    """Model with DONE set and enabled and irq already high."""
+    interrupt = model.InterruptModel(release)
+    interrupt.cycle(write=(IRQ_ENABLE, DONE, 0xF))
+    interrupt.cycle(events_set=DONE)
+    interrupt.cycle()
+    return interrupt
+
+
+class InterruptTest(unittest.TestCase):
+
+    def test_id_by_release(self):
+        expected = {"1.0": 0x4D580102, "1.1": 0x4D580202, "1.2": 0x4D580202, "1.3": 0x4D580202,
+                    "1.4": 0x4D580202, "1.4.1": 0x4D580302}
+        self.assertEqual(set(expected), set(model.RELEASES))
+        for release, value in expected.items():
+            self.assertEqual(model.InterruptModel(release).read(model.REGISTER_ID), value, release)
+
+    def test_enable_fields_by_release(self):
+        for release, value in (("1.0", 0x0000000F), ("1.1", 0x0000001F), ("1.4.1", 0x8000001F)):
+            interrupt = model.InterruptModel(release)
+            self.assertEqual(interrupt.read(IRQ_ENABLE), 0, release)
+            interrupt.cycle(write=(IRQ_ENABLE, 0xFFFFFFFF, 0xF))
+            self.assertEqual(interrupt.read(IRQ_ENABLE), value, release)
+
+    def test_event_reaches_irq_in_second_cycle(self):
+        for release in ("1.1", "1.4.1"):
+            interrupt = model.InterruptModel(release)
+            interrupt.cycle(write=(IRQ_ENABLE, DRAIN_STALL, 0xF))
+            trace = [interrupt.cycle(events_set=DRAIN_STALL)]
+            self.assertEqual(interrupt.read(EVENTS), DRAIN_STALL)
+            trace += [interrupt.cycle() for _ in range(2)]
+            self.assertEqual(trace, [0, 1, 1], release)
+
+    def test_release_1_0_has_no_drain_stall(self):
+        interrupt = model.InterruptModel("1.0")
+        interrupt.cycle(write=(IRQ_ENABLE, 0xFFFFFFFF, 0xF))
+        interrupt.cycle(events_set=DRAIN_STALL)
+        self.assertEqual(interrupt.read(EVENTS), 0)
+        self.assertEqual(interrupt.cycle(), 0)
+
+    def test_set_mask_all_with_event_pending(self):
+        interrupt = pending_event("1.4.1")
+        trace = [interrupt.irq, interrupt.cycle(write=(IRQ_ENABLE, MASK_ALL | DONE, 0xF))]
+        self.assertEqual(interrupt.read(IRQ_ENABLE), MASK_ALL | DONE)
+        trace += [interrupt.cycle() for _ in range(3)]
+        self.assertEqual(trace, [1, 1, 0, 0, 0])
+        self.assertEqual(interrupt.read(EVENTS), DONE)
+
+    def test_clear_mask_all_with_event_pending(self):
+        interrupt = pending_event("1.4.1")
+        interrupt.cycle(write=(IRQ_ENABLE, MASK_ALL | DONE, 0xF))
+        interrupt.cycle()
+        trace = [interrupt.irq, interrupt.cycle(write=(IRQ_ENABLE, DONE, 0xF))]
+        self.assertEqual(interrupt.read(IRQ_ENABLE), DONE)
+        trace += [interrupt.cycle() for _ in range(2)]
+        self.assertEqual(trace, [0, 0, 1, 1])
+
+    def test_event_while_masked(self):
+        interrupt = model.InterruptModel("1.4.1")
+        interrupt.cycle(write=(IRQ_ENABLE, MASK_ALL | TLAST_ERROR, 0xF))
+        trace = [interrupt.cycle(events_set=TLAST_ERROR)]
+        trace += [interrupt.cycle() for _ in range(3)]
+        self.assertEqual(interrupt.read(EVENTS), TLAST_ERROR)
+        trace.append(interrupt.cycle(write=(IRQ_ENABLE, TLAST_ERROR, 0xF)))
+        trace += [interrupt.cycle() for _ in range(2)]
+        self.assertEqual(trace, [0, 0, 0, 0, 0, 1, 1])
+
+    def test_mask_all_takes_strobe_3_only(self):
+        interrupt = model.InterruptModel("1.4.1")
+        interrupt.cycle(write=(IRQ_ENABLE, 0xFFFFFFFF, 0x7))
+        self.assertEqual(interrupt.read(IRQ_ENABLE), 0x0000001F)
+        interrupt.cycle(write=(IRQ_ENABLE, 0x80000000, 0x8))
+        self.assertEqual(interrupt.read(IRQ_ENABLE), 0x8000001F)
+        interrupt.cycle(write=(IRQ_ENABLE, 0x00000003, 0x1))
+        self.assertEqual(interrupt.read(IRQ_ENABLE), 0x80000003)
+        interrupt.cycle(write=(IRQ_ENABLE, 0x00000000, 0x8))
+        self.assertEqual(interrupt.read(IRQ_ENABLE), 0x00000003)
+        interrupt.cycle(write=(IRQ_ENABLE + 1, 0xFFFFFFFF, 0xF))
+        self.assertEqual(interrupt.read(IRQ_ENABLE), 0x00000003)
+
+    def test_release_1_1_ignores_bit_31(self):
+        interrupt = pending_event("1.1")
+        trace = [interrupt.cycle(write=(IRQ_ENABLE, MASK_ALL | DONE, 0xF))]
+        trace += [interrupt.cycle() for _ in range(2)]
+        self.assertEqual(interrupt.read(IRQ_ENABLE), DONE)
+        self.assertEqual(trace, [1, 1, 1])
+
+    def test_ctrl_reset_clears_mask_all(self):
+        interrupt = pending_event("1.4.1")
+        interrupt.cycle(write=(IRQ_ENABLE, MASK_ALL | DONE, 0xF))
+        interrupt.reset()
+        self.assertEqual((interrupt.read(IRQ_ENABLE), interrupt.read(EVENTS), interrupt.irq), (0, 0, 0))
+
+    def test_event_wins_over_clear(self):
+        interrupt = pending_event("1.4.1")
+        interrupt.cycle(events_set=DONE, write=(EVENTS, DONE, 0x1))
+        self.assertEqual(interrupt.read(EVENTS), DONE)
+        interrupt.cycle(write=(EVENTS, DONE, 0xE))
+        self.assertEqual(interrupt.read(EVENTS), DONE)
+        trace = [interrupt.cycle(write=(EVENTS, DONE, 0x1)), interrupt.cycle()]
+        self.assertEqual(trace, [1, 0])
+
+    def test_random_against_release_1_1(self):
+        # With the same inputs, 1.4.1 gives the irq of 1.1 held low by the
+        # MASK_ALL of the cycle before.
+        generator = random.Random(6)
+        addresses = (model.REGISTER_ID, EVENTS, IRQ_ENABLE, IRQ_ENABLE + 2)
+        for _ in range(20):
+            old, new = model.InterruptModel("1.1"), model.InterruptModel("1.4.1")
+            for _ in range(500):
+                write = None
+                if generator.random() < 0.4:
+                    write = (generator.choice(addresses), generator.getrandbits(32), generator.getrandbits(4))
+                events_set = generator.getrandbits(5) if generator.random() < 0.2 else 0
+                mask_all = new.mask_all
+                self.assertEqual(new.cycle(events_set, write), old.cycle(events_set, write) & (1 - mask_all))
+                self.assertEqual(new.read(IRQ_ENABLE) & 0x7FFFFFFF, old.read(IRQ_ENABLE))
+                self.assertEqual(new.read(EVENTS), old.read(EVENTS))
+                if generator.random() < 0.01:
+                    old.reset()
+                    new.reset()
+
+
 if __name__ == "__main__":
     unittest.main()
