@@ -1642,3 +1642,411 @@ $(GRADE_PICTURE): $(GRADE_RESULTS)/6_final.def flow/picture.tcl
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/picture.tcl > $(GRADE_BACKEND)/picture.log 2>&1 \
 	    || (tail -5 $(GRADE_BACKEND)/picture.log; false)
+
+# =============================================================================
+# Release 1.4: the release 1.2 layout with spare cells in the base layers
+# =============================================================================
+
+# The release 1.1 netlist goes through the release 1.2 flow as a variant
+# with settings, hooks and a build folder of its own, with spare islands
+# put in after global placement and their flops stitched into the chains.
+SPARES_NAME        := spares
+SPARES_CONFIG      := flow/$(SPARES_NAME).mk
+SPARES_NETLIST     := $(ECO_SYNTH_NETLIST)
+SPARES_WORK        := $(CURDIR)/$(BUILD)/$(SPARES_NAME)
+SPARES_FLOW_WORK   := $(SPARES_WORK)/flow
+SPARES_RESULTS     := $(SPARES_FLOW_WORK)/results/asap7/$(TOP)/$(SPARES_NAME)
+SPARES_BACKEND     := $(SPARES_WORK)/backend
+SPARES_CHAINS      := $(SPARES_RESULTS)/mxu_scan_chains.txt
+
+spares_step         = $(call variant_flow_make,$(SPARES_CONFIG),$(SPARES_FLOW_WORK),$(SPARES_NAME),$(SPARES_NETLIST)) $(1)
+
+.PHONY: spares-floorplan spares-place spares-cts spares-grt spares-route spares-final
+
+# -----------------------------------------------------------------------------
+# Release 1.4 floorplan and placement
+# -----------------------------------------------------------------------------
+
+spares-floorplan: $(SPARES_RESULTS)/2_floorplan.odb
+
+$(SPARES_RESULTS)/1_synth.odb: $(SPARES_NETLIST) $(FUNC_SDC) $(FLOW_CONFIG) $(RECOVERY_CONFIG) $(SPARES_CONFIG)
+	mkdir -p $(SPARES_RESULTS)
+	cp $(SPARES_NETLIST) $(SPARES_RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(SPARES_RESULTS)/1_2_yosys.sdc
+	$(call spares_step,do-1_synth)
+
+$(SPARES_RESULTS)/2_1_floorplan.odb: $(SPARES_RESULTS)/1_synth.odb flow/floorplan.tcl flow/scan_insert.tcl flow/pins.tcl
+	$(call spares_step,do-2_1_floorplan)
+
+$(SPARES_RESULTS)/2_2_floorplan_macro.odb: $(SPARES_RESULTS)/2_1_floorplan.odb
+	$(call spares_step,do-2_2_floorplan_macro)
+
+$(SPARES_RESULTS)/2_3_floorplan_tapcell.odb: $(SPARES_RESULTS)/2_2_floorplan_macro.odb flow/clock_root.tcl
+	$(call spares_step,do-2_3_floorplan_tapcell)
+
+$(SPARES_RESULTS)/2_floorplan.odb: $(SPARES_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl
+	$(call spares_step,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
+
+spares-place: $(SPARES_RESULTS)/3_place.odb
+
+$(SPARES_RESULTS)/3_1_place_gp_skip_io.odb: $(SPARES_RESULTS)/2_floorplan.odb
+	$(call spares_step,do-3_1_place_gp_skip_io)
+
+$(SPARES_RESULTS)/3_2_place_iop.odb: $(SPARES_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_RESULTS)/3_2_place_iop.odb flow/recovery_pins.tcl
+	$(call spares_step,do-3_2_place_iop)
+
+$(SPARES_RESULTS)/3_3_place_gp.odb: $(SPARES_RESULTS)/3_2_place_iop.odb flow/spares_place.tcl flow/spare_islands.tcl flow/scan_stitch.tcl
+	$(call spares_step,do-3_3_place_gp)
+
+$(SPARES_RESULTS)/3_4_place_resized.odb: $(SPARES_RESULTS)/3_3_place_gp.odb
+	$(call spares_step,do-3_4_place_resized)
+
+$(SPARES_RESULTS)/3_place.odb: $(SPARES_RESULTS)/3_4_place_resized.odb flow/spares_detail_place.tcl flow/detail_place.tcl flow/spare_ports.tcl
+	$(call spares_step,do-3_5_place_dp do-3_place do-3_place.sdc)
+
+# -----------------------------------------------------------------------------
+# Release 1.4 clock tree and routing
+# -----------------------------------------------------------------------------
+
+spares-cts: $(SPARES_RESULTS)/4_cts.odb
+
+$(SPARES_RESULTS)/4_1_cts.odb: $(SPARES_RESULTS)/3_place.odb flow/cts.tcl flow/recovery_cts.tcl
+	$(call spares_step,do-4_1_cts)
+
+$(SPARES_RESULTS)/4_cts.odb: $(SPARES_RESULTS)/4_1_cts.odb
+	$(call spares_step,do-4_cts)
+
+spares-grt: $(SPARES_RESULTS)/5_1_grt.odb
+
+$(SPARES_RESULTS)/5_1_grt.odb: $(SPARES_RESULTS)/4_cts.odb flow/global_route.tcl
+	$(call spares_step,do-5_1_grt)
+
+$(SPARES_RESULTS)/5_2_route.odb: $(SPARES_RESULTS)/5_1_grt.odb
+	$(call spares_step,do-5_2_route)
+
+# The routed database goes through the input port buffer sizing and the
+# timing repair of each mode at each corner, as in release 1.2. Between
+# them the unread control inputs' buffers take the master of their bus's
+# sized read bits, and slew and capacitance are repaired in capture, where
+# the scan enable trees, which the spare flops join, switch.
+SPARES_ECO_DIR     := $(SPARES_BACKEND)/eco
+SPARES_ECO_ENV      = . $(SPARES_ECO_DIR)/settings.sh && \
+                      ECO_FILL_CELLS="$$FILL_CELLS" ECO_DONT_USE="$$DONT_USE_CELLS" \
+                      ECO_REPORTS=$(SPARES_ECO_DIR) ECO_HOLD_MARGIN=5 \
+                      MXU_FLOW=$(CURDIR)/flow MXU_CONSTRAINTS=$(CURDIR)/constraints \
+                      PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+SPARES_DESIGN_RULE_MODES := capture
+
+spares-route: $(SPARES_RESULTS)/5_route.odb
+
+$(SPARES_RESULTS)/5_route.odb: $(SPARES_RESULTS)/5_2_route.odb flow/recovery_eco.tcl flow/eco_route.tcl flow/recovery_port_hold.tcl \
+        flow/spares_port_route.tcl flow/spare_ports.tcl flow/grade_eco_design.tcl $(wildcard constraints/*.sdc)
+	$(call spares_step,do-5_3_fillcell do-5_route.sdc)
+	mkdir -p $(SPARES_ECO_DIR)
+	$(call spares_step,$(addprefix print-,$(ECO_SETTINGS))) \
+	    | sed -n "s/^\([A-Z0-9_]*\): \(.*\)$$/export \1='\2'/p" > $(SPARES_ECO_DIR)/settings.sh
+	cp $(SPARES_RESULTS)/5_3_fillcell.odb $(SPARES_ECO_DIR)/eco.odb
+	for step in $(RECOVERY_PORT_STEPS); do \
+	  mode=$${step%:*}; corner=$${step#*:}; name=ports_$${mode}_$$corner; \
+	  $(SPARES_ECO_ENV) ECO_LIBS="$$(eval echo \$$$${corner}_LIB_FILES)" ECO_MODE=$$mode ECO_CORNER=$$corner \
+	  ECO_INPUT=$(SPARES_ECO_DIR)/eco.odb ECO_OUTPUT=$(SPARES_ECO_DIR)/eco_placed.odb \
+	      $(call layout_script,flow/recovery_port_hold.tcl,$(SPARES_ECO_DIR)/$$name.log) || exit 1; \
+	  $(SPARES_ECO_ENV) ECO_LIBS="$$SLOW_LIB_FILES" ECO_INPUT=$(SPARES_ECO_DIR)/eco_placed.odb ECO_OUTPUT=$(SPARES_ECO_DIR)/eco.odb \
+	      $(call layout_script,flow/eco_route.tcl,$(SPARES_ECO_DIR)/$${name}_route.log) || exit 1; \
+	  grep -E "^ECO .*(sized|wires)" $(SPARES_ECO_DIR)/$$name.log; \
+	  grep -E "DRT-0199" $(SPARES_ECO_DIR)/$${name}_route.log | tail -1; \
+	done
+	$(SPARES_ECO_ENV) ECO_INPUT=$(SPARES_ECO_DIR)/eco.odb ECO_OUTPUT=$(SPARES_ECO_DIR)/eco_placed.odb \
+	    $(call layout_script,flow/spares_port_route.tcl,$(SPARES_ECO_DIR)/spare_ports.log)
+	grep -E "^(ECO s|Spare port)" $(SPARES_ECO_DIR)/spare_ports.log
+	$(SPARES_ECO_ENV) ECO_LIBS="$$SLOW_LIB_FILES" ECO_INPUT=$(SPARES_ECO_DIR)/eco_placed.odb ECO_OUTPUT=$(SPARES_ECO_DIR)/eco.odb \
+	    $(call layout_script,flow/eco_route.tcl,$(SPARES_ECO_DIR)/spare_ports_route.log)
+	for mode in $(SPARES_DESIGN_RULE_MODES); do \
+	  name=design_rules_$$mode; \
+	  $(SPARES_ECO_ENV) ECO_LIBS="$$SLOW_LIB_FILES" ECO_MODE=$$mode \
+	  ECO_INPUT=$(SPARES_ECO_DIR)/eco.odb ECO_OUTPUT=$(SPARES_ECO_DIR)/eco_placed.odb \
+	      $(call layout_script,flow/grade_eco_design.tcl,$(SPARES_ECO_DIR)/$$name.log) || exit 1; \
+	  $(SPARES_ECO_ENV) ECO_LIBS="$$SLOW_LIB_FILES" ECO_INPUT=$(SPARES_ECO_DIR)/eco_placed.odb ECO_OUTPUT=$(SPARES_ECO_DIR)/eco.odb \
+	      $(call layout_script,flow/eco_route.tcl,$(SPARES_ECO_DIR)/$${name}_route.log) || exit 1; \
+	  grep -E "^ECO design rules .*cells" $(SPARES_ECO_DIR)/$$name.log; \
+	  grep -E "DRT-0199" $(SPARES_ECO_DIR)/$${name}_route.log | tail -1; \
+	done
+	for step in $(ECO_STEPS); do \
+	  mode=$${step%:*}; corner=$${step#*:}; name=$${mode}_$$corner; \
+	  $(SPARES_ECO_ENV) ECO_LIBS="$$(eval echo \$$$${corner}_LIB_FILES)" ECO_MODE=$$mode ECO_CORNER=$$corner \
+	  ECO_INPUT=$(SPARES_ECO_DIR)/eco.odb ECO_OUTPUT=$(SPARES_ECO_DIR)/eco_placed.odb \
+	      $(call layout_script,flow/recovery_eco.tcl,$(SPARES_ECO_DIR)/$$name.log) || exit 1; \
+	  cp $(SPARES_ECO_DIR)/eco_placed.odb $(SPARES_ECO_DIR)/$${name}_placed.odb; \
+	  $(SPARES_ECO_ENV) ECO_LIBS="$$SLOW_LIB_FILES" ECO_INPUT=$(SPARES_ECO_DIR)/eco_placed.odb ECO_OUTPUT=$(SPARES_ECO_DIR)/eco.odb \
+	      $(call layout_script,flow/eco_route.tcl,$(SPARES_ECO_DIR)/$${name}_route.log) || exit 1; \
+	  echo "$$name: $$(grep -E 'RSZ-0032|wires of' $(SPARES_ECO_DIR)/$$name.log | tr '\n' ' ')"; \
+	  grep -E "DRT-0199" $(SPARES_ECO_DIR)/$${name}_route.log | tail -1; \
+	done
+	cp $(SPARES_ECO_DIR)/eco.odb $@
+
+# -----------------------------------------------------------------------------
+# Release 1.4 final database and layout
+# -----------------------------------------------------------------------------
+
+spares-final: $(SPARES_RESULTS)/6_final.gds
+
+$(SPARES_RESULTS)/6_final.def: $(SPARES_RESULTS)/5_route.odb flow/final.tcl
+	$(call spares_step,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+
+$(SPARES_RESULTS)/6_final.gds: $(SPARES_RESULTS)/6_final.def
+	$(call spares_step,do-gds)
+
+$(SPARES_RESULTS)/6_final.odb: $(SPARES_RESULTS)/6_final.def
+
+# The registers at the scan ports follow the chains of release 1.4.
+spares-offsets: signoff/mxu-spares.offsets.toml
+
+signoff/mxu-spares.offsets.toml: $(SPARES_RESULTS)/3_place.odb scripts/scan_offsets.py
+	python3 -B scripts/scan_offsets.py $(SPARES_CHAINS) $@
+
+# -----------------------------------------------------------------------------
+# Release 1.4 sign-off, checks and views
+# -----------------------------------------------------------------------------
+
+# The release 1.4 layout goes through the sign-off run of each workload and
+# the own checks of release 1.2, with the spare cell check beside them. The
+# frozen check compares it with the routed release 1.1 layout.
+SPARES_CHECK_DIR   := $(BUILD)/checks-$(SPARES_NAME)
+SPARES_SIGNOFF     := $(BUILD)/signoff/mxu-spares
+SPARES_LAYOUT_FILES := $(SPARES_RESULTS)/6_final.gds $(ECO_SYNTH_NETLIST) $(ECO_DESIGN) signoff/mxu.sources.toml \
+                      signoff/mxu-spares.offsets.toml $(ECO_RESULTS)/6_final.def
+SIGNOFF_RECORD_SPARES ?= 1
+
+.PHONY: spares-offsets signoff-spares spares-signoff spares-checks spares-clock-trees spares-hold-cells \
+        spares-hold-cell-cases spares-check-spares spares-handoff
+
+spares-checks: $(SPARES_LAYOUT_FILES)
+	status=0; \
+	$(MAKE) --no-print-directory check-floorplan measure-delay-line scan-shift-sim reset-x-check \
+	    CHECK_DIR=$(SPARES_CHECK_DIR) LAYOUT_DB=$(SPARES_RESULTS)/6_final.odb LAYOUT_SPEF=$(SPARES_RESULTS)/6_final.spef \
+	    SCAN_CHAINS=$(SPARES_CHAINS) SIM_NETLIST=$(SPARES_RESULTS)/6_final.v RESET_X_RTL="$(ECO_RTL_FILES)" || status=1; \
+	$(MAKE) --no-print-directory spares-check-spares || status=1; \
+	$(MAKE) --no-print-directory spares-clock-trees || status=1; \
+	$(MAKE) --no-print-directory spares-hold-cells || status=1; \
+	$(MAKE) --no-print-directory spares-hold-cell-cases || status=1; \
+	exit $$status
+
+# The spare cell check on the routed layout, and each of its bad inputs.
+spares-check-spares: $(SPARES_RESULTS)/6_final.odb $(CHECK_SETTINGS_FILE)
+	status=0; \
+	$(MAKE) --no-print-directory check-spares CHECK_DIR=$(SPARES_CHECK_DIR) LAYOUT_DB=$(SPARES_RESULTS)/6_final.odb \
+	    SCAN_CHAINS=$(SPARES_CHAINS) || status=1; \
+	$(MAKE) --no-print-directory spares-cases CHECK_DIR=$(SPARES_CHECK_DIR) CASE_DIR=$(SPARES_CHECK_DIR)/cases \
+	    LAYOUT_DB=$(SPARES_RESULTS)/6_final.odb SCAN_CHAINS=$(SPARES_CHAINS) || status=1; \
+	exit $$status
+
+spares-clock-trees: $(SPARES_RESULTS)/6_final.odb flow/recovery_clock_report.tcl
+	mkdir -p $(SPARES_CHECK_DIR)/clock_trees
+	status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CLOCK_CORNER=$$corner CLOCK_DATABASE=$(SPARES_RESULTS)/6_final.odb \
+	  CLOCK_SDC=$(FUNC_SDC) CLOCK_SPEF=$(SPARES_RESULTS)/6_final.spef \
+	      $(call layout_script,flow/recovery_clock_report.tcl,$(SPARES_CHECK_DIR)/clock_trees/$$corner.log) || status=1; \
+	  sed -n '/^Clock trees at/,/^$$/p' $(SPARES_CHECK_DIR)/clock_trees/$$corner.log; \
+	  grep -E '^(PASS|FAIL) |^CLOCK TREES' $(SPARES_CHECK_DIR)/clock_trees/$$corner.log; \
+	done; \
+	exit $$status
+
+# Hold cells by class, with the input port buffers sized for hold beside
+# them. The spare port buffers of the unread control inputs stand among
+# the latter, since they take the hold buffer of the bits already read.
+spares-hold-cells: $(SPARES_RESULTS)/6_final.def $(CHECK_SETTINGS_FILE)
+	mkdir -p $(SPARES_CHECK_DIR)
+	status=0; \
+	$(HOLD_CELL_COUNT) --netlist $(SPARES_RESULTS)/6_final.v $(HOLD_CELL_LIMITS) > $(SPARES_CHECK_DIR)/hold_cells.txt || status=1; \
+	cat $(SPARES_CHECK_DIR)/hold_cells.txt; \
+	. $(CHECK_SETTINGS_FILE) && python3 -B scripts/port_hold_buffers.py --netlist $(SPARES_RESULTS)/6_final.v \
+	    --lef $$SC_LEF $$ADDITIONAL_LEFS --hold-table $(SPARES_CHECK_DIR)/hold_cells.txt \
+	    > $(SPARES_CHECK_DIR)/port_hold_buffers.txt || status=1; \
+	cat $(SPARES_CHECK_DIR)/port_hold_buffers.txt; \
+	exit $$status
+
+spares-hold-cell-cases: $(SPARES_RESULTS)/6_final.def $(CHECK_SETTINGS_FILE)
+	mkdir -p $(SPARES_CHECK_DIR)/cases
+	sed -f tests/cases/hold_cells_open_input.sed $(SPARES_RESULTS)/6_final.v > $(SPARES_CHECK_DIR)/cases/hold_cells_open_input.v
+	$(call expect_failure,$(HOLD_CELL_COUNT) --netlist $(SPARES_CHECK_DIR)/cases/hold_cells_open_input.v $(HOLD_CELL_LIMITS),$(SPARES_CHECK_DIR)/cases/hold_cells_open_input.log,^FAIL unclassified)
+
+signoff-spares: $(SPARES_LAYOUT_FILES)
+	status=0; \
+	signoff run signoff/mxu-spares.toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD_SPARES),--record) \
+	    --out $(SPARES_SIGNOFF) || status=1; \
+	signoff run signoff/mxu-spares-shift.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(SPARES_SIGNOFF)-shift || status=1; \
+	$(MAKE) --no-print-directory spares-checks || status=1; \
+	exit $$status
+
+# Release 1.4 alone, for its closure runs from a clean checkout.
+spares-signoff: signoff-spares
+
+# Views of release 1.4, whose abstract must equal that of release 1.0 in its
+# outline and pins, and the list of its spare cells for later revisions.
+SPARES_HANDOFF_DIR := $(BUILD)/handoff-$(SPARES_NAME)
+SPARES_LIST        := $(SPARES_HANDOFF_DIR)/mxu_spare_cells.csv
+
+spares-handoff: $(SPARES_LAYOUT_FILES) $(FLOW_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory $(HANDOFF_DIR)/mxu.lef
+	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(SPARES_RESULTS) HANDOFF_DIR=$(SPARES_HANDOFF_DIR) \
+	    IR_DIR_func=$(SPARES_SIGNOFF)/ir IR_DIR_shift=$(SPARES_SIGNOFF)-shift/ir IR_START_DEF=$(ECO_RESULTS)/6_final.def
+	python3 -B scripts/compare_lef.py $(HANDOFF_DIR)/mxu.lef $(SPARES_HANDOFF_DIR)/mxu.lef --macro $(TOP) \
+	    | tee $(SPARES_HANDOFF_DIR)/lef_compare.log
+	$(call expect_failure,sed -f tests/cases/handoff_lef_pin.sed $(SPARES_HANDOFF_DIR)/mxu.lef \
+	    | python3 -B scripts/compare_lef.py $(HANDOFF_DIR)/mxu.lef /dev/stdin --macro $(TOP),$(SPARES_HANDOFF_DIR)/lef_pin_case.log,^FAIL pin core_clk)
+	$(MAKE) --no-print-directory spare-list LIST_DATABASE=$(SPARES_RESULTS)/6_final.odb LIST_FILE=$(SPARES_LIST)
+
+# The spare cell list of a layout (instance, master, place, island, clock),
+# read back against the database, which must fail on a copy with one
+# master changed.
+LIST_DATABASE      ?= $(SPARES_RESULTS)/6_final.odb
+LIST_FILE          ?= $(SPARES_LIST)
+
+.PHONY: spare-list
+
+spare-list: $(CHECK_SETTINGS_FILE)
+	mkdir -p $(dir $(LIST_FILE))
+	$(call check_command,flow/handoff_spares.tcl,$(LIST_DATABASE),SPARE_LIST=$(LIST_FILE)) > $(LIST_FILE:.csv=.log) 2>&1 \
+	    || { tail -5 $(LIST_FILE:.csv=.log); false; }
+	grep -E "^Spare cells" $(LIST_FILE:.csv=.log)
+	$(call check_command,flow/handoff_read_spares.tcl,$(LIST_DATABASE),SPARE_LIST=$(LIST_FILE)) > $(LIST_FILE:.csv=_read_back.log) 2>&1 \
+	    || { grep -E "^(PASS|FAIL)" $(LIST_FILE:.csv=_read_back.log); false; }
+	grep -E "^(PASS|FAIL)" $(LIST_FILE:.csv=_read_back.log)
+	sed -f tests/cases/handoff_spare_master.sed $(LIST_FILE) > $(LIST_FILE:.csv=_case.csv)
+	$(call expect_failure,$(call check_command,flow/handoff_read_spares.tcl,$(LIST_DATABASE),SPARE_LIST=$(LIST_FILE:.csv=_case.csv)),$(LIST_FILE:.csv=_case.log),^FAIL +master)
+
+# Picture of the routed release 1.4 layout with a box round each spare
+# island and spare port buffer, from its GDS and spare cell list.
+SPARES_PICTURE     := $(SPARES_BACKEND)/layout_spares.png
+PICTURE_PLATFORM   := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: spares-picture
+
+spares-picture: $(SPARES_PICTURE)
+
+$(SPARES_PICTURE): $(SPARES_RESULTS)/6_final.gds scripts/picture_spares.py
+	$(MAKE) --no-print-directory spare-list LIST_DATABASE=$(SPARES_RESULTS)/6_final.odb LIST_FILE=$(SPARES_BACKEND)/spare_cells.csv
+	$(PYTHON_EXE) -B scripts/picture_spares.py --gds $(SPARES_RESULTS)/6_final.gds --def $(SPARES_RESULTS)/6_final.def \
+	    --list $(SPARES_BACKEND)/spare_cells.csv --lyp $(PICTURE_PLATFORM)/KLayout/asap7.lyp \
+	    --macro-lef $(foreach macro,$(MACROS),$(PICTURE_PLATFORM)/lef/$(macro).lef) --output $@
+
+# -----------------------------------------------------------------------------
+# Release 1.4 in continuous integration
+# -----------------------------------------------------------------------------
+
+# The spares variant runs through placement in place of the release 1.2
+# variant, whose scripts it shares up to global placement: the constraint,
+# macro and supply check on the globally placed database, the early
+# sign-off, the floorplan and scan check and the spare cell check with its
+# bad inputs on the placed one.
+SPARES_GLOBAL_PLACED := $(SPARES_RESULTS)/3_3_place_gp.odb
+SPARES_PLACED_DEF  := $(BUILD)/ci/$(SPARES_NAME)_3_place.def
+
+.PHONY: spares-check-placed spares-signoff-early spares-check-floorplan
+
+spares-check-placed: $(SPARES_RESULTS)/3_place.odb
+	$(call placed_check,$(SPARES_GLOBAL_PLACED),$(FUNC_SDC),$(BUILD)/ci/$(SPARES_NAME)_check_placed.log)
+
+$(SPARES_PLACED_DEF): $(SPARES_RESULTS)/3_place.odb
+	mkdir -p $(dir $@)
+	$(call write_layout_def,$<,$@)
+
+spares-signoff-early: $(SPARES_PLACED_DEF) signoff/mxu-spares.offsets.toml $(ECO_DESIGN)
+	signoff run signoff/mxu-spares.toml --early $(SPARES_PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-early-$(SPARES_NAME)
+
+spares-check-floorplan: $(SPARES_RESULTS)/3_place.odb $(CHECK_SETTINGS_FILE)
+	status=0; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DIR=$(BUILD)/ci/checks-$(SPARES_NAME) LAYOUT_DB=$(SPARES_RESULTS)/3_place.odb \
+	    SCAN_CHAINS=$(SPARES_CHAINS) || status=1; \
+	$(MAKE) --no-print-directory check-spares spares-cases CHECK_DIR=$(BUILD)/ci/checks-$(SPARES_NAME) \
+	    CASE_DIR=$(BUILD)/ci/checks-$(SPARES_NAME)/cases LAYOUT_DB=$(SPARES_RESULTS)/3_place.odb SCAN_CHAINS=$(SPARES_CHAINS) || status=1; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Islands and spare port buffers of release 1.4, on the placed or routed
+# layout and its chain description.
+.PHONY: check-spares spares-cases
+
+check-spares: $(CHECK_SETTINGS_FILE)
+	mkdir -p $(CHECK_DIR)
+	$(call check_layout,scripts/check_spares.tcl,$(LAYOUT_DB),CHECK_CHAINS=$(SCAN_CHAINS),$(CHECK_DIR)/spares.log)
+
+# Each case edits a copy of the database and must fail the item that its
+# name begins with (spares_coverage_grid fails coverage). The release 1.2
+# layout, which has no islands, is the first bad input.
+SPARES_CASES         := $(basename $(notdir $(wildcard tests/cases/spares_*.tcl)))
+
+spares-cases: $(addprefix case-,$(SPARES_CASES)) case-spares_release_1_2 case-spares_chains_missing \
+              case-spares_chains_unparsed
+
+case-spares_release_1_2: $(CHECK_SETTINGS_FILE)
+	mkdir -p $(CASE_DIR)
+	$(call expect_failure,$(call check_command,scripts/check_spares.tcl,$(RECOVERY_RESULTS)/3_place.odb,CHECK_CHAINS=$(RECOVERY_CHAINS)),$(CASE_DIR)/spares_release_1_2.log,^FAIL +islands)
+
+case-spares_chains_missing: $(CHECK_SETTINGS_FILE)
+	mkdir -p $(CASE_DIR)
+	$(call expect_failure,$(call check_command,scripts/check_spares.tcl,$(LAYOUT_DB),CHECK_CHAINS=$(CASE_DIR)/no_chains.txt),$(CASE_DIR)/spares_chains_missing.log,^FAIL +chains)
+
+case-spares_chains_unparsed: $(CHECK_SETTINGS_FILE)
+	mkdir -p $(CASE_DIR)
+	sed '10s/ [01]$$/ x/' $(SCAN_CHAINS) > $(CASE_DIR)/spares_chains_unparsed.txt
+	$(call expect_failure,$(call check_command,scripts/check_spares.tcl,$(LAYOUT_DB),CHECK_CHAINS=$(CASE_DIR)/spares_chains_unparsed.txt),$(CASE_DIR)/spares_chains_unparsed.log,^FAIL +chains)
+
+case-spares_%: $(CHECK_SETTINGS_FILE)
+	$(call check_edit,$(LAYOUT_DB),tests/cases/spares_$*.tcl,$(CASE_DIR)/spares_$*.odb)
+	$(call expect_failure,$(call check_command,scripts/check_spares.tcl,$(CASE_DIR)/spares_$*.odb,CHECK_CHAINS=$(SCAN_CHAINS)),$(CASE_DIR)/spares_$*.log,^FAIL +$(firstword $(subst _, ,$*)))
+
+# =============================================================================
+# Release 1.4.1: global interrupt mask, a metal-only revision of release 1.4
+# =============================================================================
+
+# The patches in eco/irq_mask apply on top of those of release 1.1 to a copy
+# of rtl/, tb/ and design.json, whose paths then point into the copy. The
+# earlier releases' sources and patches stay as they are.
+IRQ_NAME           := irq_mask
+IRQ_PATCH_DIR      := eco/$(IRQ_NAME)
+IRQ_BUILD          := $(BUILD)/eco/$(IRQ_NAME)
+IRQ_SOURCES        := $(IRQ_BUILD)/src
+IRQ_STAGE          := $(IRQ_BUILD)/stage
+IRQ_DESIGN         := $(IRQ_BUILD)/design.json
+IRQ_RTL_FILES       = $(patsubst rtl/%,$(IRQ_SOURCES)/rtl/%,$(RTL_FILES))
+IRQ_SYNTH_NETLIST  := $(IRQ_BUILD)/synth/mxu.v
+IRQ_SIM_DIR        := $(IRQ_BUILD)/sim
+IRQ_SIM_RUNS       := $(ECO_SIM_RUNS) irq_mask
+
+.PHONY: irq-sources irq-synth irq-sim
+
+irq-sources: $(IRQ_DESIGN)
+
+$(IRQ_SOURCES)/rtl.stamp: $(RTL_FILES) $(ECO_PATCH_DIR)/rtl.patch $(IRQ_PATCH_DIR)/rtl.patch
+	rm -rf $(IRQ_STAGE)/rtl
+	mkdir -p $(IRQ_STAGE) $(IRQ_SOURCES)/rtl
+	cp -r rtl $(IRQ_STAGE)/
+	patch -d $(IRQ_STAGE) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH_DIR)/rtl.patch
+	patch -d $(IRQ_STAGE) -p1 -s --no-backup-if-mismatch < $(IRQ_PATCH_DIR)/rtl.patch
+	rsync -rc --delete $(IRQ_STAGE)/rtl/ $(IRQ_SOURCES)/rtl/
+	touch $@
+
+$(IRQ_DESIGN): $(IRQ_SOURCES)/rtl.stamp $(wildcard tb/*) design.json $(ECO_PATCH_DIR)/tb.patch $(wildcard $(IRQ_PATCH_DIR)/tb.patch)
+	rm -rf $(IRQ_STAGE)/tb $(IRQ_STAGE)/design.json
+	cp -r tb design.json $(IRQ_STAGE)/
+	patch -d $(IRQ_STAGE) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH_DIR)/tb.patch
+	$(if $(wildcard $(IRQ_PATCH_DIR)/tb.patch),patch -d $(IRQ_STAGE) -p1 -s --no-backup-if-mismatch < $(IRQ_PATCH_DIR)/tb.patch)
+	mkdir -p $(IRQ_SOURCES)/tb
+	rsync -rc --delete $(IRQ_STAGE)/tb/ $(IRQ_SOURCES)/tb/
+	sed -e 's#"rtl/#"$(IRQ_SOURCES)/rtl/#' -e 's#"tb/#"$(IRQ_SOURCES)/tb/#' $(IRQ_STAGE)/design.json > $@
+
+irq-synth: $(IRQ_SYNTH_NETLIST)
+
+$(IRQ_RTL_FILES): $(IRQ_SOURCES)/rtl.stamp ;
+
+$(IRQ_SYNTH_NETLIST): $(IRQ_RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+	$(call synthesize_copy,$(IRQ_SOURCES),$@)
+
+irq-sim: $(IRQ_DESIGN)
+	$(MAKE) --no-print-directory sim SIM_DIR=$(IRQ_SIM_DIR) SIM_RUNS="$(IRQ_SIM_RUNS)" \
+	    SIM_SOURCES="$(sort $(wildcard models/*.v)) $(IRQ_RTL_FILES) $(IRQ_SOURCES)/tb/mxu_tb_pkg.sv $(IRQ_SOURCES)/tb/mxu_tb.sv"

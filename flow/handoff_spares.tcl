@@ -1,0 +1,85 @@
+# =============================================================================
+# handoff_spares.tcl
+# Spare cell list of a routed layout
+# =============================================================================
+
+# One line a spare cell: the island cells and the port buffers of the unread
+# control inputs, with master, place, orientation, island and, for a flop,
+# the clock that it takes, for the metal revisions that use them.
+read_db $::env(CHECK_DB)
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+set clock_names [dict create]
+for {set group 0} {$group < 4} {incr group} {
+  set mux [$block findInst "u_clocks.u_func_mux_${group}.u_clock_and_or"]
+  dict set clock_names [[[$mux findITerm Y] getNet] getName] "group_clk\[$group\]"
+}
+set mux [$block findInst u_clocks.u_ctrl_mux.u_clock_and_or]
+dict set clock_names [[[$mux findITerm Y] getNet] getName] ctrl_group_clk
+
+# Root clock of a flop, back through the tree's buffers and inverters.
+proc clock_of {inst} {
+  upvar clock_names clock_names
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[dict exists $clock_names [$net getName]]} {
+      return [dict get $clock_names [$net getName]]
+    }
+    set driver [$net getFirstDriverTerm]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set input ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "" || ![regexp {^(BUF|INV|HB|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net $input
+  }
+  error "handoff_spares: clock of [$inst getName] reaches no group clock"
+}
+
+proc open_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ([llength [$net getBTerms]] > 0
+          || [llength [lsearch -all -inline -not [lmap i [$net getITerms] {$i isInputSignal}] 0]] > 0)} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+set rows {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set island ""
+  if {[regexp {^spare_([a-z][0-9]+)_} $name -> island]} {
+  } elseif {[regexp {^port_buffer_s_axil_(wdata|wstrb)_[0-9]+$} $name] && [open_output $inst]} {
+    set island port
+  } else {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set master [[$inst getMaster] getName]
+  set clock [expr {[string match SDFH* $master] ? [clock_of $inst] : "-"}]
+  lappend rows [format "%s,%s,%.3f,%.3f,%s,%s,%s" $name $master \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient] $island $clock]
+}
+
+set handle [open $::env(SPARE_LIST) w]
+puts $handle "# Spare cells of the layout, written from its database"
+puts $handle "instance,master,x_um,y_um,orientation,island,clock"
+foreach row [lsort $rows] {
+  puts $handle $row
+}
+close $handle
+puts "Spare cells: [llength $rows] listed in $::env(SPARE_LIST)"
