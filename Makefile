@@ -1968,12 +1968,14 @@ spares-check-floorplan: $(SPARES_RESULTS)/3_place.odb $(CHECK_SETTINGS_FILE)
 # -----------------------------------------------------------------------------
 
 # Islands and spare port buffers of release 1.4, on the placed or routed
-# layout and its chain description.
+# layout and its chain description. On a metal revision, USED_SPARES names
+# the change list whose spare cells left their ties.
+USED_SPARES        ?=
 .PHONY: check-spares spares-cases
 
 check-spares: $(CHECK_SETTINGS_FILE)
 	mkdir -p $(CHECK_DIR)
-	$(call check_layout,scripts/check_spares.tcl,$(LAYOUT_DB),CHECK_CHAINS=$(SCAN_CHAINS),$(CHECK_DIR)/spares.log)
+	$(call check_layout,scripts/check_spares.tcl,$(LAYOUT_DB),CHECK_CHAINS=$(SCAN_CHAINS) CHECK_USED_SPARES=$(USED_SPARES),$(CHECK_DIR)/spares.log)
 
 # Each case edits a copy of the database and must fail the item that its
 # name begins with (spares_coverage_grid fails coverage). The release 1.2

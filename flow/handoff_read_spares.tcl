@@ -27,11 +27,11 @@ while {[gets $handle line] >= 0} {
     continue
   }
   set fields [split $line ,]
-  if {[llength $fields] != 7} {
+  if {[llength $fields] != 8} {
     dict lappend faults format "line $line_number"
     continue
   }
-  lassign $fields name master x y orientation island clock
+  lassign $fields name master x y orientation island clock state
   incr listed
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {

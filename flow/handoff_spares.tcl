@@ -4,8 +4,9 @@
 # =============================================================================
 
 # One line a spare cell: the island cells and the port buffers of the unread
-# control inputs, with master, place, orientation, island and, for a flop,
-# the clock that it takes, for the metal revisions that use them.
+# control inputs, with master, place, orientation, island, for a flop the
+# clock that it takes, and whether a revision has taken it into use (an
+# input off its island's ties, or an output that drives logic).
 read_db $::env(CHECK_DB)
 
 set block [ord::get_db_block]
@@ -58,12 +59,31 @@ proc open_output {inst} {
   return 1
 }
 
+# A spare is in use once an input has left its island's tie nets or its
+# output drives logic; a flop's scan connections do not count.
+proc in_use {inst island} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && $pin ni {CLK SE SI} && $island ne "port"} {
+      if {$net eq "NULL" || [$net getName] ni [list "spare_${island}_one" "spare_${island}_zero"]} {
+        return 1
+      }
+    }
+  }
+  if {[string match SDFH* [[$inst getMaster] getName]] || [string match TIE* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  return [expr {![open_output $inst]}]
+}
+
 set rows {}
+set used 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set island ""
   if {[regexp {^spare_([a-z][0-9]+)_} $name -> island]} {
-  } elseif {[regexp {^port_buffer_s_axil_(wdata|wstrb)_[0-9]+$} $name] && [open_output $inst]} {
+  } elseif {[regexp {^port_buffer_s_axil_(wdata_(1[6-9]|2[0-9]|3[01])|wstrb_[23])$} $name]} {
     set island port
   } else {
     continue
@@ -71,15 +91,19 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set master [[$inst getMaster] getName]
   set clock [expr {[string match SDFH* $master] ? [clock_of $inst] : "-"}]
-  lappend rows [format "%s,%s,%.3f,%.3f,%s,%s,%s" $name $master \
-    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient] $island $clock]
+  set state [expr {[in_use $inst $island] ? "used" : "free"}]
+  if {$state eq "used"} {
+    incr used
+  }
+  lappend rows [format "%s,%s,%.3f,%.3f,%s,%s,%s,%s" $name $master \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient] $island $clock $state]
 }
 
 set handle [open $::env(SPARE_LIST) w]
 puts $handle "# Spare cells of the layout, written from its database"
-puts $handle "instance,master,x_um,y_um,orientation,island,clock"
+puts $handle "instance,master,x_um,y_um,orientation,island,clock,state"
 foreach row [lsort $rows] {
   puts $handle $row
 }
 close $handle
-puts "Spare cells: [llength $rows] listed in $::env(SPARE_LIST)"
+puts "Spare cells: [llength $rows] listed in $::env(SPARE_LIST), $used of them in use"

@@ -107,6 +107,36 @@ foreach bit {2 3} {
 }
 set port_buffer_names [lmap port $spare_ports {lindex $port 1}]
 
+# A metal revision names the spare cells that it took into use, in the
+# change list of its logic change ("spare NAME ..." and "flop NAME ..."
+# lines). Those cells leave their ties, and their outputs and those of the
+# spare port buffers that feed them drive logic.
+set used_spares [dict create]
+if {[info exists ::env(CHECK_USED_SPARES)] && $::env(CHECK_USED_SPARES) ne ""} {
+  if {[catch {open $::env(CHECK_USED_SPARES)} handle]} {
+    result used 0 "cannot read the change list '$::env(CHECK_USED_SPARES)'"
+    puts "Spare cell check: 1 failed"
+    exit 1
+  }
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^(spare|flop)\s+(\S+)} $line -> kind name]} {
+      if {![string match spare_* $name]} {
+        close $handle
+        result used 0 "change list names $name, not a spare cell"
+        puts "Spare cell check: 1 failed"
+        exit 1
+      }
+      dict set used_spares $name $kind
+    }
+  }
+  close $handle
+  if {[dict size $used_spares] == 0} {
+    result used 0 "no spare cell in the change list '$::env(CHECK_USED_SPARES)'"
+    puts "Spare cell check: 1 failed"
+    exit 1
+  }
+}
+
 # Standard cells leave out macros, taps, fill and decaps.
 set cells          {}
 set islands        [dict create]
@@ -576,6 +606,12 @@ foreach island $island_names {
       continue
     }
     incr gate_count
+    if {[dict exists $used_spares $name]} {
+      if {![$inst isDoNotTouch]} {
+        lappend touch_faults "$name free"
+      }
+      continue
+    }
     if {![$inst isDoNotTouch]} {
       lappend touch_faults "$name free"
     }
@@ -811,9 +847,10 @@ foreach island $island_names {
       dict incr flop_roots_used $root
     }
 
-    # Data tie
+    # Data tie, unless a revision took the flop into use
     set data [input_net $flop D]
-    if {$data eq "NULL" || [$data getName] ne "spare_${island}_zero" || ![tie_driver_ok $data $island tielo L]} {
+    if {[dict exists $used_spares $name]} {
+    } elseif {$data eq "NULL" || [$data getName] ne "spare_${island}_zero" || ![tie_driver_ok $data $island tielo L]} {
       lappend data_faults "$name D on [expr {$data eq "NULL" ? "no net" : [$data getName]}]"
     }
 
@@ -999,7 +1036,15 @@ foreach port $spare_ports {
   }
   set out [output_net $buffer]
   if {[has_load $out]} {
-    lappend port_faults "$buffer_name drives [$out getName]"
+    set others {}
+    foreach iterm [$out getITerms] {
+      if {[$iterm isInputSignal] && ![dict exists $used_spares [plain_name [$iterm getInst]]]} {
+        lappend others [plain_name [$iterm getInst]]
+      }
+    }
+    if {[llength $others] > 0 || [llength [$out getBTerms]] > 0} {
+      lappend port_faults "$buffer_name drives [$out getName]"
+    }
   }
   incr held
 }
@@ -1010,6 +1055,13 @@ result ports [expr {$held == [llength $spare_ports] && [llength $port_faults] ==
      [expr {[dict exists $bus_master wdata] ? [dict get $bus_master wdata] : "unknown"}] \
      [expr {[dict exists $bus_master wstrb] ? [dict get $bus_master wstrb] : "unknown"}] \
      [llength $port_faults] [sample $port_faults]]
+
+if {[dict size $used_spares] > 0} {
+  set missing [lsearch -all -inline -not -exact [lmap name [dict keys $used_spares] {
+    expr {[dict exists $by_name $name] ? "" : $name}}] ""]
+  result used [expr {[llength $missing] == 0}] \
+    [format "%d spare cells in use by the revision, %d of them missing%s" [dict size $used_spares] [llength $missing] [sample $missing]]
+}
 
 # -----------------------------------------------------------------------------
 # Verdict
