@@ -2052,3 +2052,213 @@ $(IRQ_SYNTH_NETLIST): $(IRQ_RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 irq-sim: $(IRQ_DESIGN)
 	$(MAKE) --no-print-directory sim SIM_DIR=$(IRQ_SIM_DIR) SIM_RUNS="$(IRQ_SIM_RUNS)" \
 	    SIM_SOURCES="$(sort $(wildcard models/*.v)) $(IRQ_RTL_FILES) $(IRQ_SOURCES)/tb/mxu_tb_pkg.sv $(IRQ_SOURCES)/tb/mxu_tb.sv"
+
+# -----------------------------------------------------------------------------
+# Release 1.4.1 logic change on the spare cells
+# -----------------------------------------------------------------------------
+
+# The patched netlist is compared with the frozen one and with the routed
+# release 1.4 layout, and the change is mapped onto free spare gates and a
+# spare flop of the control islands. The estimate is written down before
+# the derivation and logged beside the derived count.
+IRQ_LOGIC          := $(IRQ_BUILD)/logic
+IRQ_CHANGE         := $(IRQ_LOGIC)/change.json
+IRQ_ESTIMATE       := --estimate-flops 1 --estimate-gates 10
+IRQ_LOGIC_COMMAND   = . $(CHECK_SETTINGS_FILE) && python3 -B scripts/spare_change.py \
+                        --patched $(IRQ_SYNTH_NETLIST) --lef $$SC_LEF $$ADDITIONAL_LEFS --liberty $(SYNTH_LIBS)
+
+.PHONY: irq-logic irq-logic-case irq-edit irq-edit-check irq-equivalence irq-equivalence-proof
+
+irq-logic: $(IRQ_CHANGE)
+
+$(IRQ_CHANGE): $(ECO_SYNTH_NETLIST) $(IRQ_SYNTH_NETLIST) $(SPARES_RESULTS)/6_final.def scripts/spare_change.py \
+               scripts/eco_logic.py $(CHECK_SETTINGS_FILE)
+	mkdir -p $(dir $@)
+	$(IRQ_LOGIC_COMMAND) --frozen $(ECO_SYNTH_NETLIST) --layout $(SPARES_RESULTS)/6_final.v \
+	    --def $(SPARES_RESULTS)/6_final.def --prefix $(IRQ_NAME) $(IRQ_ESTIMATE) --output $@ \
+	    > $(IRQ_LOGIC)/change.log || { cat $(IRQ_LOGIC)/change.log; rm -f $@; false; }
+	grep -E "^(Changed|Random|Exact|Estimate|Derived|PASS)" $(IRQ_LOGIC)/change.log
+
+# Without the flops of the control islands the new register has no place.
+irq-logic-case: $(ECO_SYNTH_NETLIST) $(IRQ_SYNTH_NETLIST) $(SPARES_RESULTS)/6_final.def tests/cases/spare_change_no_flops.sed \
+                $(CHECK_SETTINGS_FILE)
+	mkdir -p $(IRQ_LOGIC)/cases
+	sed -f tests/cases/spare_change_no_flops.sed $(SPARES_RESULTS)/6_final.v > $(IRQ_LOGIC)/cases/no_flops.v
+	$(call expect_failure,$(IRQ_LOGIC_COMMAND) --frozen $(ECO_SYNTH_NETLIST) --layout $(IRQ_LOGIC)/cases/no_flops.v \
+	    --def $(SPARES_RESULTS)/6_final.def --prefix $(IRQ_NAME) $(IRQ_ESTIMATE) \
+	    --output $(IRQ_LOGIC)/cases/no_flops.json,$(IRQ_LOGIC)/cases/no_flops.log,^FAIL no free spare flop)
+
+# -----------------------------------------------------------------------------
+# Release 1.4.1 metal edit
+# -----------------------------------------------------------------------------
+
+# Only pins move and new nets are made on the routed release 1.4 database.
+# Every net whose pins changed loses its wires for the router.
+IRQ_WORK           := $(BUILD)/backend/$(IRQ_NAME)
+IRQ_EDIT           := $(IRQ_WORK)/edit.odb
+IRQ_EDIT_NETLIST   := $(IRQ_WORK)/edit.v
+IRQ_PROOF_NETLIST  := $(IRQ_WORK)/edit_proof.v
+
+irq-edit: $(IRQ_EDIT)
+
+$(IRQ_EDIT): $(SPARES_RESULTS)/6_final.def $(IRQ_CHANGE) flow/irq_mask_edit.tcl
+	mkdir -p $(IRQ_WORK)
+	ECO_INPUT=$(SPARES_RESULTS)/6_final.odb ECO_CHANGE=$(IRQ_CHANGE:.json=.txt) ECO_REPORT=$(IRQ_WORK)/edit.rpt \
+	ECO_OUTPUT=$@ ECO_NETLIST=$(IRQ_EDIT_NETLIST) \
+	    $(call layout_script,flow/irq_mask_edit.tcl,$(IRQ_WORK)/edit.log)
+	grep -E "^(Start|New nets|Rewired|Nets)" $(IRQ_WORK)/edit.rpt
+
+$(IRQ_EDIT_NETLIST): $(IRQ_EDIT)
+
+# The netlist of the edited database against the patched netlist. The
+# check also writes the copy that the proof reads, in which the spare flop
+# of the new register carries the register's name, so that the registers
+# pair by name.
+irq-edit-check: $(IRQ_PROOF_NETLIST)
+
+$(IRQ_PROOF_NETLIST): $(IRQ_EDIT_NETLIST) $(IRQ_SYNTH_NETLIST) scripts/spare_change.py
+	$(IRQ_LOGIC_COMMAND) --edited $(IRQ_EDIT_NETLIST) --change $(IRQ_CHANGE) --proof-netlist $@ \
+	    > $(IRQ_WORK)/check.log || { cat $(IRQ_WORK)/check.log; rm -f $@; false; }
+	cat $(IRQ_WORK)/check.log
+
+# The proof runs as a target without prerequisites, like that of the grade,
+# so that the release 1.4.1 sources and synthesis folder reach no other rule.
+irq-equivalence: $(IRQ_PROOF_NETLIST) $(IRQ_RTL_FILES)
+	$(MAKE) --no-print-directory irq-equivalence-proof
+
+irq-equivalence-proof: RTL_FILES := $(IRQ_RTL_FILES)
+irq-equivalence-proof: SYNTH_DIR := $(IRQ_BUILD)/synth
+irq-equivalence-proof: EQ_NETLIST := $(IRQ_PROOF_NETLIST)
+irq-equivalence-proof: EQ_REAL = $(realpath $(IRQ_BUILD))/equivalence
+irq-equivalence-proof:
+	$(equivalence)
+
+# -----------------------------------------------------------------------------
+# Release 1.4.1 routing and final database
+# -----------------------------------------------------------------------------
+
+# The router draws only the nets whose wires the edit took up, with the fill
+# left in place, on the signal layers up to M5: the masks above it are
+# reused. With M4 as the top, the M5 wires of a rerouted net were lost, so
+# M5 changed all the same. The masks that changed are listed against the
+# routed release 1.4 layout, and the list fails on a held layer that
+# changed. The flow's final steps then run on the routed database as the
+# variant's routed stage, without filling again.
+IRQ_TOP_LAYER      := M5
+IRQ_HELD_MASKS     := M6 M7 M8 M9 V5 V6 V7 V8 V9
+IRQ_ROUTED         := $(IRQ_WORK)/routed.odb
+IRQ_RESULTS        := $(SPARES_FLOW_WORK)/results/asap7/$(TOP)/$(IRQ_NAME)
+IRQ_ECO_ENV         = . $(SPARES_ECO_DIR)/settings.sh && ECO_REPORTS=$(IRQ_WORK) MXU_FLOW=$(CURDIR)/flow \
+                      MXU_CONSTRAINTS=$(CURDIR)/constraints PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+irq_step            = $(call variant_flow_make,$(SPARES_CONFIG),$(SPARES_FLOW_WORK),$(IRQ_NAME),$(IRQ_SYNTH_NETLIST)) $(1)
+
+.PHONY: irq-route irq-final irq-masks
+
+irq-route: $(IRQ_ROUTED)
+
+$(IRQ_ROUTED): $(IRQ_EDIT) flow/irq_mask_route.tcl flow/global_route.tcl
+	$(IRQ_ECO_ENV) ECO_TOP_LAYER=$(IRQ_TOP_LAYER) ECO_INPUT=$(IRQ_EDIT) ECO_OUTPUT=$@ \
+	    $(call layout_script,flow/irq_mask_route.tcl,$(IRQ_WORK)/route.log)
+	grep -E "DRT-0199" $(IRQ_WORK)/route.log | tail -1
+
+irq-final: $(IRQ_RESULTS)/6_final.gds
+
+$(IRQ_RESULTS)/6_final.def: $(IRQ_ROUTED) flow/final.tcl
+	mkdir -p $(IRQ_RESULTS)
+	cp $(IRQ_ROUTED) $(IRQ_RESULTS)/5_route.odb
+	cp $(SPARES_RESULTS)/5_route.sdc $(IRQ_RESULTS)/5_route.sdc
+	cp $(SPARES_CHAINS) $(IRQ_RESULTS)/mxu_scan_chains.txt
+	$(call irq_step,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+
+$(IRQ_RESULTS)/6_final.gds: $(IRQ_RESULTS)/6_final.def
+	$(call irq_step,do-gds)
+
+$(IRQ_RESULTS)/6_final.odb: $(IRQ_RESULTS)/6_final.def
+
+irq-masks: $(IRQ_RESULTS)/6_final.def scripts/wire_layers.py
+	python3 -B scripts/wire_layers.py $(SPARES_RESULTS)/6_final.def $(IRQ_RESULTS)/6_final.def --held $(IRQ_HELD_MASKS) \
+	    | tee $(IRQ_WORK)/masks.txt
+	$(call expect_failure,python3 -B scripts/wire_layers.py $(SPARES_RESULTS)/6_final.def $(IRQ_RESULTS)/6_final.def \
+	    --held M1,$(IRQ_WORK)/masks_case.log,^FAIL masks)
+
+# -----------------------------------------------------------------------------
+# Release 1.4.1 sign-off, checks and views
+# -----------------------------------------------------------------------------
+
+# The metal revision goes through the sign-off run of each workload and the
+# own checks of release 1.4: the spare cell check with the cells that the
+# change took into use, and the four-state reset check of the patched RTL
+# and of the revision's netlist, which must know MASK_ALL after reset.
+IRQ_CHECK_DIR      := $(BUILD)/checks-$(IRQ_NAME)
+IRQ_SIGNOFF        := $(BUILD)/signoff/mxu-irq-mask
+IRQ_CHAINS         := $(IRQ_RESULTS)/mxu_scan_chains.txt
+IRQ_LAYOUT_FILES   := $(IRQ_RESULTS)/6_final.gds $(IRQ_SYNTH_NETLIST) $(IRQ_DESIGN) signoff/mxu.sources.toml \
+                      signoff/mxu-spares.offsets.toml $(SPARES_RESULTS)/6_final.def
+SIGNOFF_RECORD_IRQ ?= 1
+
+.PHONY: signoff-irq irq-signoff irq-checks irq-clock-trees irq-hold-cells irq-handoff irq-signoff-function
+
+irq-checks: $(IRQ_LAYOUT_FILES) $(IRQ_CHANGE)
+	status=0; \
+	$(MAKE) --no-print-directory check-floorplan measure-delay-line scan-shift-sim reset-x-check \
+	    CHECK_DIR=$(IRQ_CHECK_DIR) LAYOUT_DB=$(IRQ_RESULTS)/6_final.odb LAYOUT_SPEF=$(IRQ_RESULTS)/6_final.spef \
+	    SCAN_CHAINS=$(IRQ_CHAINS) SIM_NETLIST=$(IRQ_RESULTS)/6_final.v RESET_X_RTL="$(IRQ_RTL_FILES)" || status=1; \
+	$(MAKE) --no-print-directory check-spares CHECK_DIR=$(IRQ_CHECK_DIR) LAYOUT_DB=$(IRQ_RESULTS)/6_final.odb \
+	    SCAN_CHAINS=$(IRQ_CHAINS) USED_SPARES=$(IRQ_CHANGE:.json=.txt) || status=1; \
+	$(MAKE) --no-print-directory irq-clock-trees || status=1; \
+	$(MAKE) --no-print-directory irq-hold-cells || status=1; \
+	$(MAKE) --no-print-directory irq-masks || status=1; \
+	exit $$status
+
+irq-clock-trees: $(IRQ_RESULTS)/6_final.odb flow/recovery_clock_report.tcl
+	mkdir -p $(IRQ_CHECK_DIR)/clock_trees
+	status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CLOCK_CORNER=$$corner CLOCK_DATABASE=$(IRQ_RESULTS)/6_final.odb \
+	  CLOCK_SDC=$(FUNC_SDC) CLOCK_SPEF=$(IRQ_RESULTS)/6_final.spef \
+	      $(call layout_script,flow/recovery_clock_report.tcl,$(IRQ_CHECK_DIR)/clock_trees/$$corner.log) || status=1; \
+	  sed -n '/^Clock trees at/,/^$$/p' $(IRQ_CHECK_DIR)/clock_trees/$$corner.log; \
+	  grep -E '^(PASS|FAIL) |^CLOCK TREES' $(IRQ_CHECK_DIR)/clock_trees/$$corner.log; \
+	done; \
+	exit $$status
+
+irq-hold-cells: $(IRQ_RESULTS)/6_final.def $(CHECK_SETTINGS_FILE)
+	mkdir -p $(IRQ_CHECK_DIR)
+	status=0; \
+	$(HOLD_CELL_COUNT) --netlist $(IRQ_RESULTS)/6_final.v $(HOLD_CELL_LIMITS) > $(IRQ_CHECK_DIR)/hold_cells.txt || status=1; \
+	cat $(IRQ_CHECK_DIR)/hold_cells.txt; \
+	. $(CHECK_SETTINGS_FILE) && python3 -B scripts/port_hold_buffers.py --netlist $(IRQ_RESULTS)/6_final.v \
+	    --lef $$SC_LEF $$ADDITIONAL_LEFS --hold-table $(IRQ_CHECK_DIR)/hold_cells.txt \
+	    > $(IRQ_CHECK_DIR)/port_hold_buffers.txt || status=1; \
+	cat $(IRQ_CHECK_DIR)/port_hold_buffers.txt; \
+	exit $$status
+
+signoff-irq: $(IRQ_LAYOUT_FILES)
+	status=0; \
+	signoff run signoff/mxu-irq-mask.toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD_IRQ),--record) \
+	    --out $(IRQ_SIGNOFF) || status=1; \
+	signoff run signoff/mxu-irq-mask-shift.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(IRQ_SIGNOFF)-shift || status=1; \
+	$(MAKE) --no-print-directory irq-checks || status=1; \
+	exit $$status
+
+# Release 1.4.1 alone, for its closure runs from a clean checkout.
+irq-signoff: signoff-irq
+
+# The function checks of release 1.4.1 for continuous integration.
+irq-signoff-function: $(IRQ_DESIGN)
+	signoff run signoff/mxu-irq-mask.toml --only design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/ci-function-$(IRQ_NAME)
+
+# Views of release 1.4.1, whose abstract must equal that of release 1.0,
+# and the list of the spare cells that it leaves free.
+IRQ_HANDOFF_DIR    := $(BUILD)/handoff-$(IRQ_NAME)
+
+irq-handoff: $(IRQ_LAYOUT_FILES) $(FLOW_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory $(HANDOFF_DIR)/mxu.lef
+	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(IRQ_RESULTS) HANDOFF_DIR=$(IRQ_HANDOFF_DIR) \
+	    IR_DIR_func=$(IRQ_SIGNOFF)/ir IR_DIR_shift=$(IRQ_SIGNOFF)-shift/ir IR_START_DEF=$(SPARES_RESULTS)/6_final.def
+	python3 -B scripts/compare_lef.py $(HANDOFF_DIR)/mxu.lef $(IRQ_HANDOFF_DIR)/mxu.lef --macro $(TOP) \
+	    | tee $(IRQ_HANDOFF_DIR)/lef_compare.log
+	$(call expect_failure,sed -f tests/cases/handoff_lef_pin.sed $(IRQ_HANDOFF_DIR)/mxu.lef \
+	    | python3 -B scripts/compare_lef.py $(HANDOFF_DIR)/mxu.lef /dev/stdin --macro $(TOP),$(IRQ_HANDOFF_DIR)/lef_pin_case.log,^FAIL pin core_clk)
+	$(MAKE) --no-print-directory spare-list LIST_DATABASE=$(IRQ_RESULTS)/6_final.odb LIST_FILE=$(IRQ_HANDOFF_DIR)/mxu_spare_cells.csv
