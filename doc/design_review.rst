@@ -499,3 +499,77 @@ faster cells. The cases below were found, and each is covered as listed.
      - The shift goal is judged by a whole run of the shift configuration,
        recorded beside the release run.
      - whole run of ``mxu-900-shift``
+
+8 Review of the spare cells and the first metal revision
+========================================================
+
+The spare cells of release 1.4 and the metal revision of release 1.4.1
+(specification, sections 15 and 16) were reviewed before any work on them,
+against the requirements, the plan and the released layout scripts. The
+review worked the ring columns' reach, hold on an input that a revision
+reads for the first time, the cycle in which the interrupt mask acts, and
+the fill under a metal-only route. The cases below were found, and each is
+covered as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The west ring column runs the full core height, and the operand
+       macros with their halo block every place east of it above about
+       37.5 um, so a stage 1 register at the top of the column is 42 to
+       44 um from any place outside it. A rule that every cell lies within
+       20 um of an island, with islands barred from the columns, fails for
+       about 150 stage 1 and 60 stage 2 registers.
+     - serious
+     - The 20 um rule covers the cells outside the ring columns, and each
+       ring column holds three islands of its own, spread over its height
+       as members of its region, with their flops on the clock of that
+       ring stage's group.
+     - the own spare cell check on the placed and routed release 1.4
+       layouts (``check-spares``), seen to fail on an island moved out of
+       its column (``spares_coverage_column``)
+   * - E2
+     - Release 1.4.1 reads ``s_axil_wdata[31]`` and ``s_axil_wstrb[3]``
+       for the first time. In release 1.2 about a hundred input port
+       buffers off the ring took the kit's hold buffers to meet hold at
+       FF, islands without a hold buffer could not mend a hold miss on the
+       new path, and a metal revision can neither add nor resize a cell.
+     - serious
+     - The unread inputs that a revision may read get a port buffer of the
+       master that their bus's read bits have after hold sizing, and the
+       islands around the control unit and the stream interfaces each hold
+       one hold buffer of the kit, as a stated exception to the drive rule.
+     - hold at FF in every mode in the sign-off of release 1.4.1; the
+       spare cell list of release 1.4, which names each spare port buffer;
+       the ``ports`` item of the spare cell check
+   * - E3
+     - With an enabled event pending, a write that sets MASK_ALL has its
+       handshake in cycle H and MASK_ALL reads 1 from H + 1, but the
+       ``irq`` register was loaded from the old value, so ``irq`` is still
+       1 in H + 1. A test written from "while it is 1, irq is low" fails
+       there.
+     - minor
+     - ``irq`` is low from the second ``ctrl_clk`` cycle after the write
+       handshake that sets MASK_ALL, and high again in the second cycle
+       after the one that clears it with an enabled event pending
+       (interface document, section 9).
+     - the release 1.4.1 tests of setting and clearing MASK_ALL with an
+       event pending, which check ``irq`` cycle by cycle; the interrupt
+       model's tests
+   * - E4
+     - The release 1.1 ECO scripts take the fill out, place, route and fill
+       again. The ``base_layers`` keep of the frozen check compares every
+       cell and its place, fill included, so reusing them fails even where
+       no logic cell moves.
+     - minor
+     - The metal revision has a route stage of its own that reconnects the
+       spares and routes the touched nets with the fill left in place.
+     - the ``[frozen]`` check with ``base_layers`` in the sign-off of
+       release 1.4.1; the mask list of ``irq-masks``
