@@ -3,7 +3,7 @@
 # Sign-off of release 1.4.1 on the functional workload
 # =============================================================================
 
-include = ["signoff/mxu.limits.toml", "signoff/mxu.common.toml", "signoff/mxu-irq-mask.files.toml",
+include = ["signoff/mxu.limits.toml", "signoff/mxu-irq-mask.common.toml", "signoff/mxu-irq-mask.files.toml",
            "signoff/mxu.sources.toml", "signoff/mxu-spares.offsets.toml", "signoff/mxu.verify.toml"]
 
 [power]
