@@ -36,8 +36,11 @@ signed-off run into ``build/handoff`` by ``make handoff``, and those of
 release 1.1 from the ECO layout into ``build/handoff-drain_stall`` by ``make
 eco-handoff``, and those of release 1.2 into ``build/handoff-recovery`` by
 ``make recovery-handoff``. The views of the 900 MHz grade (release 1.3) are
-written into ``build/handoff-grade900`` by ``make grade-handoff``. None of
-them is kept in the repository. The files of each release are listed below.
+written into ``build/handoff-grade900`` by ``make grade-handoff``, those of
+release 1.4 (spare cells) into ``build/handoff-spares`` by ``make
+spares-handoff`` and those of release 1.4.1 (its metal revision) into
+``build/handoff-irq_mask`` by ``make irq-handoff``. None of them is kept in
+the repository. The files of each release are listed below.
 
 ============================== ===================================================================
 File                           Content
@@ -63,6 +66,8 @@ File                           Content
 ``ir/mxu_{func,shift}_``       Static IR drop maps of the functional six-pass workload and the
 ``{VDD,VSS}.png``              scan shift workload, per rail, from the sign-off drop files of the
                                same layout, each with a text file holding its worst drop
+``mxu_spare_cells.csv``        Releases 1.4 and 1.4.1 only: each spare cell with its master,
+                               place, orientation, island, clock and whether a revision uses it
 ============================== ===================================================================
 
 Each timing model is written in a session with one corner loaded, since with
@@ -103,6 +108,28 @@ The grade's models are valid only with ``core_clk`` at 1.111 ns or slower
 and the port delays of the specification. The shift and capture views
 differ from the 800 MHz ones only by the grade's layout and reset bounds.
 
+Releases 1.4 and 1.4.1 are 800 MHz releases with the views of the first
+column. Release 1.4 has the function of release 1.1, and release 1.4.1 adds
+IRQ_ENABLE.MASK_ALL and the ID version 3 (interface document, section 9);
+the register map and ID that software reads decide which of them a chip
+carries. The views of each belong to its own layout and are not mixed:
+
+=================================== ============================= ==================================
+View                                Release 1.4                   Release 1.4.1
+=================================== ============================= ==================================
+``mxu.lef``                         equal to release 1.0's        equal to release 1.0's
+``mxu.gds``                         the base layers and every     the base layers and M6 to M9 of
+                                    mask                          release 1.4; M1 to M5 and V1 to
+                                                                  V4 of its own
+``mxu.v``, ``mxu_{SS,TT,FF}.spef``  of its layout                 of its layout (nine spare gates
+                                                                  and one spare flop in use)
+``mxu_*.lib``, ``mxu_*.sdc``        of its layout, from           of its layout, from
+                                    ``constraints/``              ``constraints/``
+``mxu_scan_chains.txt``             90 spare flops in the chains  the same chains; the MASK_ALL flop
+                                                                  is ``spare_c2_flop1``
+``mxu_spare_cells.csv``             every spare free              the ten spares in use marked
+=================================== ============================= ==================================
+
 2.2 Rebuilding
 --------------
 
@@ -123,6 +150,10 @@ Target           Result
 ``handoff``      comparison of its abstract with that of release 1.0 in outline and pins
 ``grade-``       The same for the 900 MHz grade in ``build/handoff-grade900``, from its own
 ``handoff``      constraints, and the comparison of its abstract with that of release 1.0
+``spares-``      The same for release 1.4 in ``build/handoff-spares``, with the spare cell list
+``handoff``      and its read-back
+``irq-handoff``  The same for release 1.4.1 in ``build/handoff-irq_mask``, with its spare cell
+                 list
 ================ =================================================================================
 
 The views follow the layout by a hash of its files, and the drop maps come

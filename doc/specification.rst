@@ -967,3 +967,178 @@ Static drop, functional        1.31%              1.46% (10.3 mV)
 Static drop, shift             0.27%              0.30% (2.1 mV)
 ============================== ================== ==================
 
+
+15 Release 1.4, spare cells
+===========================
+
+15.1 Purpose
+------------
+
+Releases 1.0 to 1.3 hold no spare cell, so a logic fix found after the base
+layers are fixed would need a new layout and a full mask set. Release 1.4
+is the 800 MHz block of release 1.2 laid out again with spare cells in the
+base layers: the release 1.1 netlist, outline, pins, pin order, macro
+places, power grid, clock schedule and input port hold sizing of release
+1.2, so its abstract replaces theirs unchanged. Its function is that of
+release 1.1, and the spare cells take no part in it.
+
+15.2 Spare islands
+------------------
+
+The spares stand as islands, each a fixed set of cells of the masters that
+the synthesized netlist already uses in its control and datapath logic,
+within the cells that the flow allows, apart from the hold buffer.
+
+============================== ============ ===================================
+Cells of an island             Master       Use
+============================== ============ ===================================
+Scan flop, 2                   SDFHx1 RVT   New state
+Two-input NAND, NOR, 2 each    x1 RVT       Decode and gating
+Inverter 2, buffer 1           INVx1 RVT,   Polarity and repair
+                               BUFx2 LVT
+AOI22, OAI22, 1 each           x1 RVT       Multiplexing and enables
+Two-input XOR, AND, OR, 1 each x2 RVT       Compare and merge
+Tie high, tie low, 1 each      x1 LVT       Inputs of unused spares
+Hold buffer, 1 (control and    HB3xp67 RVT  Hold on a new input path
+stream islands only)
+============================== ============ ===================================
+
+An island takes 1.95 um2 (2.04 um2 with its hold buffer). Its instances
+are named ``spare_<zone><index>_<cell>``, the zone being ``c`` for the
+control unit, ``s`` for the stream interfaces, ``g`` for the grid and ``w``
+and ``e`` for the west and east ring columns.
+
+The islands are placed by query on the globally placed design
+(``flow/spare_islands.tcl``), on a grid of 13.5 by 12.42 um over the free
+standard cell rows, never in a macro channel, a halo, a keep-out or a ring
+column. Extra islands stand along the control registers' row, one for each
+16 um of their span, and at the load and drain stream pins. Each ring
+column holds three islands of its own, one in each third of its height, as
+members of its region, since the macro band leaves a register at the top of
+a column more than 40 um from any place outside it. Every sample of the
+free area more than 17 um from an island takes one more. Placement then
+legalizes them.
+
+Spare gate inputs are tied to their island's tie cells (the inputs of the
+NAND, AND and AOI22 gates high, all others low) and their outputs left
+open. The gates, tie cells and tie nets are held against removal and
+resizing. The flops are not held, so that the clock tree builder can reach
+them.
+
+15.3 Spare flops
+----------------
+
+A spare flop takes an ungated leaf of the clock of the logic around it:
+``ctrl_group_clk`` in the control islands, the group clock of the ring stage
+in a ring column, and elsewhere the group clock that most of the eight
+nearest functional registers have. Its D input is tied low, it has no
+reset pin (a reset term is built from spare gates), and it is stitched into
+the 16 chains like any other scan flop, so a flop taken into use later is
+already tested and the chains keep their balance. The 90 spare flops count
+in the chain lengths (390 to 391) and the group shares (g0 24.9%, g1 and
+g2 24.3%, g3 26.6%).
+
+15.4 Spare port buffers
+-----------------------
+
+The unread inputs that a revision may read, ``s_axil_wdata[31:16]`` and
+``s_axil_wstrb[3:2]``, keep a port buffer with an open output. After the
+routed hold sizing of the read bits, each takes the master that most read
+bits of its bus have (the slower on a tie), so that a revision reading it
+finds the timing of the bits already read at FF. In the release 1.4 layout
+the unread ``s_axil_wdata`` bits are on HB3xp67 (10 of the 16 read bits)
+and the unread ``s_axil_wstrb`` bits on BUFx2. These buffers count as spare
+cells.
+
+15.5 Targets and checks
+-----------------------
+
+The spare cells take 2.02% of the standard cell area (accepted range 1.5 to
+3%), and every standard cell outside the ring columns lies within 12.5 um
+of a complete island (limit 20 um). The own spare cell check
+(``scripts/check_spares.tcl``) measures these, each island's contents, the
+ties and open outputs, each spare flop's clock, D tie and chain place, the
+cover of the control registers by spare flops on ``ctrl_group_clk`` (at
+least two within 20 um of each) and the spare port buffers, on the placed
+design in continuous integration and on the routed one in ``make
+signoff``. The release's goals are in ``signoff/mxu-spares.toml``: setup
+at SS at least +40 ps, hold at least +4 ps, power at most 42.5 mW in the
+six-pass window and 9.19 mW in the shift window, and at most 4,550 um2 of
+standard cells.
+
+The hand-off of release 1.4 adds a spare cell list,
+``mxu_spare_cells.csv``, with each spare's instance, master, place,
+orientation, island, clock and whether a revision uses it.
+
+16 Release 1.4.1, the first metal revision
+==========================================
+
+16.1 Purpose
+------------
+
+Release 1.4.1 adds the global interrupt mask IRQ_ENABLE.MASK_ALL and the ID
+version 3 (interface document, section 9) to release 1.4 by changing wires
+and vias only. Every base-layer cell keeps its master, place and
+orientation, fill included. The RTL and testbench changes are patches in
+``eco/irq_mask`` on top of those of release 1.1.
+
+16.2 Logic change
+-----------------
+
+The patched copy is synthesized with the frozen synthesis script.
+``scripts/spare_change.py`` compares the frozen and patched netlists as
+section 12.3 describes, and rebuilds each changed sink from nets of the
+release 1.4 layout with the spare gate types only, over every pattern of
+the sink's inputs, so that input combinations that cannot occur are
+don't-cares. The new register takes a spare flop of a control island, and
+every register keeps its name. The estimate was written before the
+derivation.
+
+================================== ======================= =======================================
+Item                               Estimate                Derived
+================================== ======================= =======================================
+Spare flops                        1                       1, ``spare_c2_flop1`` (MASK_ALL)
+Spare gates                        about 10                9: AOI22 4, NAND2 2, NOR2 1, AND2 1,
+                                                           OR2 1
+Registers with a new data input    MASK_ALL, ``irq``,      the same
+                                   read data bits 31, 8
+Nets whose pins change             not estimated           28 (9 new)
+================================== ======================= =======================================
+
+The gates of read data bit 31 stand in grid islands 13 to 20 um from their
+inputs, since the AOI22 gates of the control islands went to MASK_ALL's
+next state. ``s_axil_wdata[31]`` and ``s_axil_wstrb[3]`` are read through
+their spare port buffers.
+
+16.3 Physical change
+--------------------
+
+``flow/irq_mask_edit.tcl`` applies the change to the routed release 1.4
+database by moving pins only: it adds, removes, moves and resizes no cell,
+refuses a used spare or a cell that is not a spare, and takes up the wires
+of every net whose pins changed. ``flow/irq_mask_route.tcl`` routes those
+nets alone with the fill in place, on the signal layers M2 to M5, and the
+flow's final steps run on the result as the variant ``irq_mask`` without
+filling again. With M4 as the top, the M5 wires of a rerouted net were
+lost, so M5 changed all the same; with no limit, the routes took M6 and M7
+as well. The kit has no antenna rules, so no antenna fix was needed, and a
+fix could only change layers, since a diode is a base-layer cell.
+
+============================== ==============================================
+Masks                          Release 1.4.1
+============================== ==============================================
+Changed                        M1 to M5 and the vias V1 to V4
+Kept from release 1.4          every base layer, M6 to M9, V5 to V9
+============================== ==============================================
+
+``scripts/wire_layers.py`` lists the changed nets and masks against the
+release 1.4 layout and fails on a held mask that changed; the sign-off's
+frozen check compares the base layers and the held masks.
+
+16.4 Targets
+------------
+
+The goals in ``signoff/mxu-irq-mask.toml`` were set before the first
+layout: no cell added, at most 40 nets rerouted (the plan's 28 and the
+neighbours the router may move), setup at SS at least +40 ps and hold at
+least +4 ps in every mode and corner.
