@@ -258,7 +258,8 @@ signoff/mxu.offsets.toml: $(FLOW_RESULTS)/3_place.odb scripts/scan_offsets.py
 # SIGNOFF_RECORD=1 writes the figures of the first run to runs/signoff.csv,
 # SIGNOFF_RECORD_RECOVERY=1 those of release 1.2 alone and
 # SIGNOFF_RECORD_GRADE=1 those of the 900 MHz grade alone, so that the other
-# releases are held to their recorded figures.
+# releases are held to their recorded figures. Releases 1.4 and 1.4.1 record
+# theirs unless SIGNOFF_RECORD_SPARES or SIGNOFF_RECORD_IRQ is set empty.
 SIGNOFF_RECORD     ?=
 SIGNOFF_RECORD_RECOVERY ?=
 
@@ -268,6 +269,8 @@ signoff:
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-recovery || status=1; \
 	$(MAKE) --no-print-directory signoff-grade || status=1; \
+	$(MAKE) --no-print-directory signoff-spares || status=1; \
+	$(MAKE) --no-print-directory signoff-irq || status=1; \
 	exit $$status
 
 signoff-base: $(FLOW_RESULTS)/6_final.gds signoff/mxu.sources.toml signoff/mxu.offsets.toml
