@@ -2211,6 +2211,34 @@ irq-checks: $(IRQ_LAYOUT_FILES) $(IRQ_CHANGE)
 	$(MAKE) --no-print-directory irq-clock-trees || status=1; \
 	$(MAKE) --no-print-directory irq-hold-cells || status=1; \
 	$(MAKE) --no-print-directory irq-masks || status=1; \
+	$(MAKE) --no-print-directory irq-paths || status=1; \
+	exit $$status
+
+# Setup, hold and slew of every net that the change rewired, in func and
+# capture at SS and FF, one session each, against the release's goals. It
+# must fail where the hold margin asked is over what a rewired path has.
+IRQ_PATH_RUNS      := func:SS:WC func:FF:BC capture:SS:WC capture:FF:BC
+.PHONY: irq-paths
+
+irq-paths: $(IRQ_RESULTS)/6_final.odb $(IRQ_CHANGE) scripts/irq_paths.tcl $(CHECK_SETTINGS_FILE)
+	mkdir -p $(IRQ_CHECK_DIR)/paths
+	status=0; \
+	for run in $(IRQ_PATH_RUNS); do \
+	  mode=$$(echo $$run | cut -d: -f1); corner=$$(echo $$run | cut -d: -f2); lib=$$(echo $$run | cut -d: -f3); \
+	  . $(CHECK_SETTINGS_FILE) && eval libs=\"\$$$${lib}_NLDM_LIB_FILES \$$ADDITIONAL_LIBS\"; \
+	  PATHS_LIBS="$$libs" PATHS_DATABASE=$(IRQ_RESULTS)/6_final.odb PATHS_SPEF=$(IRQ_RESULTS)/6_final.spef \
+	  PATHS_SDC=constraints/mxu_$$mode.sdc PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_SETUP_MARGIN_PS=40 \
+	  PATHS_HOLD_MARGIN_PS=4 PATHS_CHANGE=$(IRQ_CHANGE:.json=.txt) \
+	      $(call layout_script,scripts/irq_paths.tcl,$(IRQ_CHECK_DIR)/paths/$${mode}_$$corner.log) || status=1; \
+	  grep -E "^(PASS|FAIL) paths" $(IRQ_CHECK_DIR)/paths/$${mode}_$$corner.log; \
+	done; \
+	. $(CHECK_SETTINGS_FILE) && libs="$$BC_NLDM_LIB_FILES $$ADDITIONAL_LIBS"; \
+	if PATHS_LIBS="$$libs" PATHS_DATABASE=$(IRQ_RESULTS)/6_final.odb PATHS_SPEF=$(IRQ_RESULTS)/6_final.spef \
+	  PATHS_SDC=constraints/mxu_func.sdc PATHS_MODE=func PATHS_CORNER=FF PATHS_SETUP_MARGIN_PS=40 \
+	  PATHS_HOLD_MARGIN_PS=100 PATHS_CHANGE=$(IRQ_CHANGE:.json=.txt) \
+	      $(call layout_script,scripts/irq_paths.tcl,$(IRQ_CHECK_DIR)/paths/case_hold_margin.log); then \
+	  echo "irq-paths: a hold margin of 100 ps passed, a failure was expected"; status=1; \
+	else grep -E "^FAIL paths" $(IRQ_CHECK_DIR)/paths/case_hold_margin.log || status=1; fi; \
 	exit $$status
 
 irq-clock-trees: $(IRQ_RESULTS)/6_final.odb flow/recovery_clock_report.tcl
