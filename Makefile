@@ -1981,16 +1981,16 @@ check-spares: $(CHECK_SETTINGS_FILE)
 	$(call check_layout,scripts/check_spares.tcl,$(LAYOUT_DB),CHECK_CHAINS=$(SCAN_CHAINS) CHECK_USED_SPARES=$(USED_SPARES),$(CHECK_DIR)/spares.log)
 
 # Each case edits a copy of the database and must fail the item that its
-# name begins with (spares_coverage_grid fails coverage). The release 1.2
-# layout, which has no islands, is the first bad input.
+# name begins with (spares_coverage_grid fails coverage). The placed release
+# 1.0 layout, which has no islands, is the first bad input.
 SPARES_CASES         := $(basename $(notdir $(wildcard tests/cases/spares_*.tcl)))
 
-spares-cases: $(addprefix case-,$(SPARES_CASES)) case-spares_release_1_2 case-spares_chains_missing \
+spares-cases: $(addprefix case-,$(SPARES_CASES)) case-spares_release_1_0 case-spares_chains_missing \
               case-spares_chains_unparsed
 
-case-spares_release_1_2: $(CHECK_SETTINGS_FILE)
+case-spares_release_1_0: $(FLOW_RESULTS)/3_place.odb $(CHECK_SETTINGS_FILE)
 	mkdir -p $(CASE_DIR)
-	$(call expect_failure,$(call check_command,scripts/check_spares.tcl,$(RECOVERY_RESULTS)/3_place.odb,CHECK_CHAINS=$(RECOVERY_CHAINS)),$(CASE_DIR)/spares_release_1_2.log,^FAIL +islands)
+	$(call expect_failure,$(call check_command,scripts/check_spares.tcl,$(FLOW_RESULTS)/3_place.odb,CHECK_CHAINS=$(SCAN_CHAIN_FILE)),$(CASE_DIR)/spares_release_1_0.log,^FAIL +islands)
 
 case-spares_chains_missing: $(CHECK_SETTINGS_FILE)
 	mkdir -p $(CASE_DIR)

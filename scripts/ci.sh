@@ -4,17 +4,18 @@
 # Continuous integration steps and their tally
 # =============================================================================
 
-# Each step is a make target. The function checks and the layouts through
-# placement run as two groups side by side, each step after the other within
-# its group. Every step runs even after a failure, so one run shows all that
-# is broken, and the tally line closes the output.
+# Each step is a make target. After the sources and the release 1.0
+# placement, which the later steps share, three groups run side by side,
+# each step after the other within its group. Every step runs even after a
+# failure, so one run shows all that is broken, and the tally line closes
+# the output.
 
 tally=$(mktemp)
 logs=$(mktemp -d)
 trap 'rm -rf "${tally}" "${logs}"' EXIT
 
-# Sign-off runs of the two groups share the machine.
-export SIGNOFF_JOBS=${SIGNOFF_JOBS:-6}
+# Sign-off runs of the three groups share the machine.
+export SIGNOFF_JOBS=${SIGNOFF_JOBS:-5}
 
 run_step() {
   local name=$1
@@ -31,36 +32,30 @@ run_step() {
 }
 
 # -----------------------------------------------------------------------------
-# Function
+# Shared inputs
 # -----------------------------------------------------------------------------
 
+# The patched sources and netlists, the release 1.0 placement, whose pins
+# releases 1.3 and 1.4 take, and the flow settings of the own checks.
+run_step sources               make synth eco-sources eco-synth irq-sources
+run_step place                 make place build/checks/flow_settings.sh
+
+# -----------------------------------------------------------------------------
+# Groups
+# -----------------------------------------------------------------------------
+
+# Function checks of releases 1.0 and 1.1.
 function_steps() {
   run_step model-test          make model-test
   run_step signoff-function    make signoff-function
   run_step eco-function        make eco-signoff-function
-  run_step irq-sim             make irq-sim
-  run_step irq-function        make irq-signoff-function
 }
 
-# -----------------------------------------------------------------------------
-# Layouts through placement
-# -----------------------------------------------------------------------------
-
-# Release 1.4 runs the release 1.2 flow with the spare islands added after
-# global placement, so its steps take the place of those of release 1.2.
-layout_steps() {
-  run_step place               make place
-  run_step check-placed        make check-placed
-  run_step equivalence         make equivalence-placed
-  run_step signoff-early       make signoff-early
-  run_step check-floorplan     make check-floorplan
-  run_step check-cases         make check-cases
-
-  run_step spares-place        make spares-place
-  run_step spares-placed       make spares-check-placed
-  run_step spares-early        make spares-signoff-early
-  run_step spares-floorplan    make spares-check-floorplan
-
+# The release 1.4.1 bench and function checks, and the 900 MHz grade
+# through placement.
+irq_grade_steps() {
+  run_step irq-sim             make irq-sim
+  run_step irq-function        make irq-signoff-function
   run_step grade-place         make grade-place
   run_step grade-placed        make grade-check-placed
   run_step grade-equivalence   make grade-equivalence-placed
@@ -68,15 +63,29 @@ layout_steps() {
   run_step grade-floorplan     make grade-check-floorplan
 }
 
-# Sources and netlists that both groups read are made first.
-run_step sources               make synth eco-sources eco-synth irq-sources
+# Release 1.0 and release 1.4 through placement. Release 1.4 runs the
+# release 1.2 flow with the spare islands added after global placement, so
+# its steps take the place of those of release 1.2.
+layout_steps() {
+  run_step check-placed        make check-placed
+  run_step equivalence         make equivalence-placed
+  run_step signoff-early       make signoff-early
+  run_step check-floorplan     make check-floorplan
+  run_step check-cases         make check-cases
+  run_step spares-place        make spares-place
+  run_step spares-placed       make spares-check-placed
+  run_step spares-early        make spares-signoff-early
+  run_step spares-floorplan    make spares-check-floorplan
+}
 
 function_steps > "${logs}/function.log" 2>&1 &
-function_pid=$!
+first=$!
+irq_grade_steps > "${logs}/irq_grade.log" 2>&1 &
+second=$!
 layout_steps > "${logs}/layout.log" 2>&1 &
-layout_pid=$!
-wait "${function_pid}" "${layout_pid}"
-cat "${logs}/function.log" "${logs}/layout.log"
+third=$!
+wait "${first}" "${second}" "${third}"
+cat "${logs}/function.log" "${logs}/irq_grade.log" "${logs}/layout.log"
 
 # -----------------------------------------------------------------------------
 # Tally
