@@ -16,8 +16,9 @@ utilization), and runs 6 on the outline fixed at RTL freeze (die 181.386 by
 83.700 um, 52.06%) with the chip's 50 um checkerboard of bumps. Runs 13 to 15
 are release 1.1, the drain stall ECO on the routed database of release 1.0,
 runs 16 to 19 release 1.2, a new layout of the release 1.1 netlist, and
-runs 20 to 22 release 1.3, the 900 MHz grade. Setup slack of the grade is
-at its period of 1.111 ns.
+runs 20 to 22 release 1.3, the 900 MHz grade, run 23 release 1.4, the
+spare cells, and run 24 release 1.4.1, its metal revision. Setup slack of
+the grade is at its period of 1.111 ns.
 Setup slack is at SS with 5% OCV and the functional uncertainty, hold is the
 worst of the SS and FF corners. "Flow" figures come from the layout flow's
 own timer with both corners loaded, "sign-off" figures from the sign-off
@@ -247,3 +248,13 @@ command on the extracted layout. Cell area counts standard cells only.
      - 0
      - 4,630 (1.0), 4,645 (1.1), 4,375 (1.2), 4,451 (1.3)
      - `r22_release_1_3.rst`
+   * - 23
+     - release 1.4: release 1.2 flow with 45 spare islands, layouts a and b
+     - whole sign-off (b); tie cells held after a
+     - +52.2 (b), func SS
+     - 0
+     - +6.1 (b)
+     - 0
+     - 0
+     - 4,456.7 (b), 2.02% spare
+     - `r23_spares_plan_layouts.rst`
