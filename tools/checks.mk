@@ -49,6 +49,11 @@ scan_shift_command  = $(POPPY) sim --top scan_shift_tb --threads $(CHECK_THREADS
 reset_x_command     = $(POPPY) sim --top reset_x_tb --threads $(CHECK_THREADS) -nospecify $(2) \
                         $(SIM_KIT_MODELS) $(MACRO_MODELS) $(1) tests/reset_x_tb.sv
 
+# Four-state check of MASK_ALL after reset, release 1.4.1: $(1) design
+# sources.
+reset_mask_command  = $(POPPY) sim --top reset_x_mask_tb --threads $(CHECK_THREADS) -nospecify \
+                        $(SIM_KIT_MODELS) $(MACRO_MODELS) $(1) tests/reset_x_mask_tb.sv
+
 # A bench passes on exit 0 and its own pass line: $(1) command, $(2) log,
 # $(3) the bench's line prefix.
 bench_run           = $(1) > $(2) 2>&1; status=$$?; grep -E '^($(3)|MISMATCH|UNKNOWN|SCAN_OUT|ERROR)' $(2); \
