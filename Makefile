@@ -2212,6 +2212,7 @@ irq-checks: $(IRQ_LAYOUT_FILES) $(IRQ_CHANGE)
 	$(MAKE) --no-print-directory irq-hold-cells || status=1; \
 	$(MAKE) --no-print-directory irq-masks || status=1; \
 	$(MAKE) --no-print-directory irq-paths || status=1; \
+	$(MAKE) --no-print-directory irq-reset-mask || status=1; \
 	exit $$status
 
 # Setup, hold and slew of every net that the change rewired, in func and
@@ -2240,6 +2241,19 @@ irq-paths: $(IRQ_RESULTS)/6_final.odb $(IRQ_CHANGE) scripts/irq_paths.tcl $(CHEC
 	  echo "irq-paths: a hold margin of 100 ps passed, a failure was expected"; status=1; \
 	else grep -E "^FAIL paths" $(IRQ_CHECK_DIR)/paths/case_hold_margin.log || status=1; fi; \
 	exit $$status
+
+# MASK_ALL must be known, and 0, after both resets from an unknown start,
+# in the patched RTL and in the revision's netlist; the check must fail on
+# an RTL whose MASK_ALL has no reset.
+.PHONY: irq-reset-mask
+
+irq-reset-mask: $(IRQ_RESULTS)/6_final.def $(IRQ_RTL_FILES) tests/reset_x_mask_tb.sv
+	mkdir -p $(IRQ_CHECK_DIR)/reset_mask/case
+	python3 -B scripts/sim_netlist.py $(IRQ_RESULTS)/6_final.v $(IRQ_CHECK_DIR)/reset_mask/netlist.v
+	$(call bench_run,$(call reset_mask_command,$(IRQ_RTL_FILES)),$(IRQ_CHECK_DIR)/reset_mask/rtl.log,RESET MASK)
+	$(call bench_run,$(call reset_mask_command,$(IRQ_CHECK_DIR)/reset_mask/netlist.v),$(IRQ_CHECK_DIR)/reset_mask/netlist.log,RESET MASK)
+	sed -f tests/cases/reset_mask_no_reset.sed $(IRQ_SOURCES)/rtl/mxu_csr.v > $(IRQ_CHECK_DIR)/reset_mask/case/mxu_csr.v
+	$(call expect_failure,$(call reset_mask_command,$(filter-out %/mxu_csr.v,$(IRQ_RTL_FILES)) $(IRQ_CHECK_DIR)/reset_mask/case/mxu_csr.v),$(IRQ_CHECK_DIR)/reset_mask/case.log,RESET MASK FAIL)
 
 irq-clock-trees: $(IRQ_RESULTS)/6_final.odb flow/recovery_clock_report.tcl
 	mkdir -p $(IRQ_CHECK_DIR)/clock_trees
