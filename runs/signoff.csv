@@ -71,6 +71,24 @@ mxu-drain-stall,setup_slack_ns,0
 mxu-drain-stall,synth_cells,24346
 mxu-drain-stall,timed_endpoints,37460
 mxu-drain-stall,wire_length_um,273687
+mxu-irq-mask,bench_shift_window_end_ns,6604
+mxu-irq-mask,bench_shift_window_start_ns,5404
+mxu-irq-mask,bench_three_pass_chunk_cycles,3072
+mxu-irq-mask,bench_workload_window_end_ns,31614
+mxu-irq-mask,bench_workload_window_start_ns,574
+mxu-irq-mask,cell_area_um2,4456.74
+mxu-irq-mask,core_area_um2,14614.1
+mxu-irq-mask,die_area_um2,15182
+mxu-irq-mask,excepted_endpoints,58
+mxu-irq-mask,exceptions,17
+mxu-irq-mask,hold_slack_ns,0.006053
+mxu-irq-mask,max_delays_ns,3.75
+mxu-irq-mask,period_ns,1.25
+mxu-irq-mask,power_mw,41.9119
+mxu-irq-mask,setup_slack_ns,0
+mxu-irq-mask,synth_cells,24482
+mxu-irq-mask,timed_endpoints,37786
+mxu-irq-mask,wire_length_um,269052
 mxu-recovery,bench_shift_window_end_ns,6604
 mxu-recovery,bench_shift_window_start_ns,5404
 mxu-recovery,bench_three_pass_chunk_cycles,3072
@@ -107,3 +125,21 @@ mxu-recovery-shift,setup_slack_ns,0
 mxu-recovery-shift,synth_cells,24346
 mxu-recovery-shift,timed_endpoints,37449
 mxu-recovery-shift,wire_length_um,268185
+mxu-spares,bench_shift_window_end_ns,6604
+mxu-spares,bench_shift_window_start_ns,5404
+mxu-spares,bench_three_pass_chunk_cycles,3072
+mxu-spares,bench_workload_window_end_ns,31614
+mxu-spares,bench_workload_window_start_ns,574
+mxu-spares,cell_area_um2,4456.74
+mxu-spares,core_area_um2,14614.1
+mxu-spares,die_area_um2,15182
+mxu-spares,excepted_endpoints,58
+mxu-spares,exceptions,17
+mxu-spares,hold_slack_ns,0.006053
+mxu-spares,max_delays_ns,3.75
+mxu-spares,period_ns,1.25
+mxu-spares,power_mw,41.9111
+mxu-spares,setup_slack_ns,0
+mxu-spares,synth_cells,24346
+mxu-spares,timed_endpoints,37784
+mxu-spares,wire_length_um,268790
