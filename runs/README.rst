@@ -17,7 +17,8 @@ utilization), and runs 6 on the outline fixed at RTL freeze (die 181.386 by
 are release 1.1, the drain stall ECO on the routed database of release 1.0,
 runs 16 to 19 release 1.2, a new layout of the release 1.1 netlist, and
 runs 20 to 22 release 1.3, the 900 MHz grade, run 23 release 1.4, the
-spare cells, and run 24 release 1.4.1, its metal revision. Setup slack of
+spare cells, and runs 24 and 25 release 1.4.1, its metal revision, with
+both releases signed off alone from a clean checkout in run 25. Setup slack of
 the grade is at its period of 1.111 ns.
 Setup slack is at SS with 5% OCV and the functional uncertainty, hold is the
 worst of the SS and FF corners. "Flow" figures come from the layout flow's
@@ -258,3 +259,23 @@ command on the extracted layout. Cell area counts standard cells only.
      - 0
      - 4,456.7 (b), 2.02% spare
      - `r23_spares_plan_layouts.rst`
+   * - 24
+     - release 1.4.1: metal revision on nine spare gates and one spare flop
+     - whole sign-off; routes on M1 to M7, then M1 to M5
+     - +52.2, func SS
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 4,456.7, 0 cells added, 29 nets rerouted
+     - `r24_metal_revision.rst`
+   * - 25
+     - releases 1.4 and 1.4.1 alone, clean checkout of ``296dbc0`` and ``a9608b6``
+     - whole sign-off of each, recorded; release runs; whole shift runs
+     - +52.2 (1.4), +52.2 (1.4.1), func SS
+     - 0
+     - +6.1 (both)
+     - 0
+     - 0
+     - 4,456.7 (both)
+     - `r25_spares_irq_closure.rst`
