@@ -73,6 +73,15 @@ with the record check holding each to the figures recorded above (20 of
   pass hold_slack_ns 0.006053 (at least 0.004)            mxu-irq-mask
   pass setup_slack_func_SS_ns 0.052204 (at least 0.04)    mxu-irq-mask
 
+Whole runs of both shift configurations, recorded::
+
+  SIGNOFF PASS mxu-spares-shift: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS mxu-irq-mask-shift: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  pass power_mw 8.787 (at most 9.19)                      mxu-spares-shift
+  pass power_mw 8.7886 (at most 9.19)                     mxu-irq-mask-shift
+
+with static drops of 0.28% in both.
+
 The four-state check that MASK_ALL is known and 0 after reset
 (``irq-reset-mask``, added after ``a9608b6`` because the locked reset bench
 checks ``irq`` alone, which is 0 after reset whatever MASK_ALL holds) ran on

@@ -89,6 +89,24 @@ mxu-irq-mask,setup_slack_ns,0
 mxu-irq-mask,synth_cells,24482
 mxu-irq-mask,timed_endpoints,37786
 mxu-irq-mask,wire_length_um,269052
+mxu-irq-mask-shift,bench_shift_window_end_ns,6604
+mxu-irq-mask-shift,bench_shift_window_start_ns,5404
+mxu-irq-mask-shift,bench_three_pass_chunk_cycles,3072
+mxu-irq-mask-shift,bench_workload_window_end_ns,31614
+mxu-irq-mask-shift,bench_workload_window_start_ns,574
+mxu-irq-mask-shift,cell_area_um2,4456.74
+mxu-irq-mask-shift,core_area_um2,14614.1
+mxu-irq-mask-shift,die_area_um2,15182
+mxu-irq-mask-shift,excepted_endpoints,58
+mxu-irq-mask-shift,exceptions,17
+mxu-irq-mask-shift,hold_slack_ns,0.006053
+mxu-irq-mask-shift,max_delays_ns,3.75
+mxu-irq-mask-shift,period_ns,1.25
+mxu-irq-mask-shift,power_mw,8.78863
+mxu-irq-mask-shift,setup_slack_ns,0
+mxu-irq-mask-shift,synth_cells,24482
+mxu-irq-mask-shift,timed_endpoints,37786
+mxu-irq-mask-shift,wire_length_um,269052
 mxu-recovery,bench_shift_window_end_ns,6604
 mxu-recovery,bench_shift_window_start_ns,5404
 mxu-recovery,bench_three_pass_chunk_cycles,3072
@@ -143,3 +161,21 @@ mxu-spares,setup_slack_ns,0
 mxu-spares,synth_cells,24346
 mxu-spares,timed_endpoints,37784
 mxu-spares,wire_length_um,268790
+mxu-spares-shift,bench_shift_window_end_ns,6604
+mxu-spares-shift,bench_shift_window_start_ns,5404
+mxu-spares-shift,bench_three_pass_chunk_cycles,3072
+mxu-spares-shift,bench_workload_window_end_ns,31614
+mxu-spares-shift,bench_workload_window_start_ns,574
+mxu-spares-shift,cell_area_um2,4456.74
+mxu-spares-shift,core_area_um2,14614.1
+mxu-spares-shift,die_area_um2,15182
+mxu-spares-shift,excepted_endpoints,58
+mxu-spares-shift,exceptions,17
+mxu-spares-shift,hold_slack_ns,0.006053
+mxu-spares-shift,max_delays_ns,3.75
+mxu-spares-shift,period_ns,1.25
+mxu-spares-shift,power_mw,8.78698
+mxu-spares-shift,setup_slack_ns,0
+mxu-spares-shift,synth_cells,24346
+mxu-spares-shift,timed_endpoints,37784
+mxu-spares-shift,wire_length_um,268790
