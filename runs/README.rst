@@ -18,7 +18,9 @@ are release 1.1, the drain stall ECO on the routed database of release 1.0,
 runs 16 to 19 release 1.2, a new layout of the release 1.1 netlist, and
 runs 20 to 22 release 1.3, the 900 MHz grade, run 23 release 1.4, the
 spare cells, and runs 24 and 25 release 1.4.1, its metal revision, with
-both releases signed off alone from a clean checkout in run 25. Setup slack of
+both releases signed off alone from a clean checkout in run 25. Run 26
+rebuilt and signed off all six configurations in one clean ``make
+signoff``. Setup slack of
 the grade is at its period of 1.111 ns.
 Setup slack is at SS with 5% OCV and the functional uncertainty, hold is the
 worst of the SS and FF corners. "Flow" figures come from the layout flow's
@@ -279,3 +281,13 @@ command on the extracted layout. Cell area counts standard cells only.
      - 0
      - 4,456.7 (both)
      - `r25_spares_irq_closure.rst`
+   * - 26
+     - releases 1.0 to 1.4.1, clean checkout of ``d032d02``
+     - ``make signoff`` of all six configurations; release runs of 1.4 and 1.4.1; whole shift runs
+     - +55.8 (1.0), +55.7 (1.1), +54.7 (1.2), +38.8 (1.3), +52.2 (1.4, 1.4.1), func SS
+     - 0
+     - +4.6 (1.0), +6.3 (1.1), +4.4 (1.2), +6.0 (1.3), +6.1 (1.4, 1.4.1)
+     - 0
+     - 0
+     - 4,630.3 (1.0), 4,644.6 (1.1), 4,374.9 (1.2), 4,450.8 (1.3), 4,456.7 (1.4, 1.4.1)
+     - `r26_six_configurations.rst`
