@@ -123,11 +123,20 @@ most 9.19 mW, with static drops of 0.282% and 0.212% (VDD / VSS); their
 recorded figures equal those of run 25, so ``runs/signoff.csv`` did not
 change.
 
+Hand-off views, in the same clone after the sign-off runs (``make
+spares-handoff`` and ``make irq-handoff``): every view built, the
+abstracts equal release 1.0's (LEF compare passed), the model check within
+1.39 ps (release 1.4) and 1.38 ps (release 1.4.1) of flat timing in every
+mode and corner, the chain descriptions read back (16 chains, no fault) and
+the spare cell lists read back (745 cells, no instance, master or place
+differing; the bad list with one master changed failed as expected).
+
+The layout is the one pictured in ``runs/images/r23_layout_spares.png``
+(the final DEFs are identical).
+
 3 Not run
 =========
 
-The hand-off views of releases 1.4 and 1.4.1 were not built again in this
-clone; they were built and read back from the identical layouts in run 25.
 The second mutant draw (``--seed 2``) was not part of this run; its results
 stand from runs 15 and 24. CI was not run again for this run, which
 changes records and documents only.
