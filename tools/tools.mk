@@ -35,6 +35,20 @@ ECO_SYNTH_COMMAND   = SYNTH_LIBS="$(SYNTH_LIBS)" $(GATESYN) $(CURDIR)/tools/synt
                         stages=$(CURDIR)/$(dir $(2))stages \
                         threads=$(THREADS)
 
+# Release 1.5 holds the cells of its clock root muxes in a copy of the script.
+CLOCKROOT_SYNTH_COMMAND = SYNTH_LIBS="$(SYNTH_LIBS)" $(GATESYN) $(CURDIR)/tools/clockroot_synth.tcl \
+                        top=$(TOP) \
+                        netlist=$(CURDIR)/$(2) \
+                        sdc=$(CURDIR)/$(FUNC_SDC) \
+                        stages=$(CURDIR)/$(dir $(2))stages \
+                        threads=$(THREADS)
+
+define synthesize_clockroot
+	mkdir -p $(dir $(2))
+	cd $(1) && $(CLOCKROOT_SYNTH_COMMAND) > $(CURDIR)/$(dir $(2))synth.log 2>&1 || (tail -40 $(CURDIR)/$(dir $(2))synth.log; false)
+	grep -E "FLOW-04[0-2]|PROOF-001|clock root muxes" $(dir $(2))synth.log || true
+endef
+
 define synthesize_copy
 	mkdir -p $(dir $(2))
 	cd $(1) && $(ECO_SYNTH_COMMAND) > $(CURDIR)/$(dir $(2))synth.log 2>&1 || (tail -40 $(CURDIR)/$(dir $(2))synth.log; false)
@@ -65,6 +79,17 @@ variant_flow_make   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                         WORK_HOME=$(2) \
                         FLOW_VARIANT=$(3) \
                         SDC_FILE=$(CURDIR)/$(FUNC_SDC) \
+                        SYNTH_NETLIST_FILES=$(CURDIR)/$(4) \
+                        OPENROAD_EXE=$(LAYPNR) \
+                        -o $(2)/results/asap7/$(TOP)/$(3)/1_2_yosys.v \
+                        -o $(2)/results/asap7/$(TOP)/$(3)/1_2_yosys.sdc
+
+# The same with constraints of the variant's own: $(5) functional SDC.
+variant_flow_make_sdc = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                        DESIGN_CONFIG=$(CURDIR)/$(1) \
+                        WORK_HOME=$(2) \
+                        FLOW_VARIANT=$(3) \
+                        SDC_FILE=$(CURDIR)/$(5) \
                         SYNTH_NETLIST_FILES=$(CURDIR)/$(4) \
                         OPENROAD_EXE=$(LAYPNR) \
                         -o $(2)/results/asap7/$(TOP)/$(3)/1_2_yosys.v \
