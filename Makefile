@@ -2307,3 +2307,210 @@ irq-handoff: $(IRQ_LAYOUT_FILES) $(FLOW_RESULTS)/6_final.gds
 	$(call expect_failure,sed -f tests/cases/handoff_lef_pin.sed $(IRQ_HANDOFF_DIR)/mxu.lef \
 	    | python3 -B scripts/compare_lef.py $(HANDOFF_DIR)/mxu.lef /dev/stdin --macro $(TOP),$(IRQ_HANDOFF_DIR)/lef_pin_case.log,^FAIL pin core_clk)
 	$(MAKE) --no-print-directory spare-list LIST_DATABASE=$(IRQ_RESULTS)/6_final.odb LIST_FILE=$(IRQ_HANDOFF_DIR)/mxu_spare_cells.csv
+
+# =============================================================================
+# Release 1.5: clock root muxes from NAND2 cells
+# =============================================================================
+
+# The clock root patch applies on top of those of releases 1.1 and 1.4.1 to
+# a copy of rtl/, and the testbench, its patches and design.json are those
+# of release 1.4.1. The earlier releases' sources stay as they are.
+CLOCKROOT_NAME     := clockroot
+CLOCKROOT_PATCH_DIR := eco/clock_root
+CLOCKROOT_BUILD    := $(BUILD)/eco/$(CLOCKROOT_NAME)
+CLOCKROOT_SOURCES  := $(CLOCKROOT_BUILD)/src
+CLOCKROOT_STAGE    := $(CLOCKROOT_BUILD)/stage
+CLOCKROOT_DESIGN   := $(CLOCKROOT_BUILD)/design.json
+CLOCKROOT_RTL_FILES = $(patsubst rtl/%,$(CLOCKROOT_SOURCES)/rtl/%,$(RTL_FILES))
+CLOCKROOT_SYNTH_NETLIST := $(CLOCKROOT_BUILD)/synth/mxu.v
+CLOCKROOT_SIM_DIR  := $(CLOCKROOT_BUILD)/sim
+
+.PHONY: clockroot-sources clockroot-synth clockroot-sim
+
+clockroot-sources: $(CLOCKROOT_DESIGN)
+
+$(CLOCKROOT_SOURCES)/rtl.stamp: $(RTL_FILES) $(ECO_PATCH_DIR)/rtl.patch $(IRQ_PATCH_DIR)/rtl.patch $(CLOCKROOT_PATCH_DIR)/rtl.patch
+	rm -rf $(CLOCKROOT_STAGE)/rtl
+	mkdir -p $(CLOCKROOT_STAGE) $(CLOCKROOT_SOURCES)/rtl
+	cp -r rtl $(CLOCKROOT_STAGE)/
+	patch -d $(CLOCKROOT_STAGE) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH_DIR)/rtl.patch
+	patch -d $(CLOCKROOT_STAGE) -p1 -s --no-backup-if-mismatch < $(IRQ_PATCH_DIR)/rtl.patch
+	patch -d $(CLOCKROOT_STAGE) -p1 -s --no-backup-if-mismatch < $(CLOCKROOT_PATCH_DIR)/rtl.patch
+	rsync -rc --delete $(CLOCKROOT_STAGE)/rtl/ $(CLOCKROOT_SOURCES)/rtl/
+	touch $@
+
+$(CLOCKROOT_DESIGN): $(CLOCKROOT_SOURCES)/rtl.stamp $(IRQ_DESIGN)
+	mkdir -p $(CLOCKROOT_SOURCES)/tb
+	rsync -rc --delete $(IRQ_SOURCES)/tb/ $(CLOCKROOT_SOURCES)/tb/
+	sed -e 's#$(IRQ_SOURCES)/#$(CLOCKROOT_SOURCES)/#' $(IRQ_DESIGN) > $@
+
+clockroot-synth: $(CLOCKROOT_SYNTH_NETLIST)
+
+$(CLOCKROOT_RTL_FILES): $(CLOCKROOT_SOURCES)/rtl.stamp ;
+
+$(CLOCKROOT_SYNTH_NETLIST): $(CLOCKROOT_RTL_FILES) $(FUNC_SDC) tools/clockroot_synth.tcl
+	$(call synthesize_clockroot,$(CLOCKROOT_SOURCES),$@)
+
+clockroot-sim: $(CLOCKROOT_DESIGN)
+	$(MAKE) --no-print-directory sim SIM_DIR=$(CLOCKROOT_SIM_DIR) SIM_RUNS="$(IRQ_SIM_RUNS)" \
+	    SIM_SOURCES="$(sort $(wildcard models/*.v)) $(CLOCKROOT_RTL_FILES) $(CLOCKROOT_SOURCES)/tb/mxu_tb_pkg.sv $(CLOCKROOT_SOURCES)/tb/mxu_tb.sv"
+
+# -----------------------------------------------------------------------------
+# Release 1.5 floorplan and placement
+# -----------------------------------------------------------------------------
+
+# The release 1.5 netlist goes through a copy of the release 1.4 flow as a
+# variant with settings, hooks, constraints and a build folder of its own.
+CLOCKROOT_CONFIG   := flow/$(CLOCKROOT_NAME).mk
+CLOCKROOT_CONSTRAINTS := constraints/mxu-clock-root
+CLOCKROOT_FUNC_SDC := $(CLOCKROOT_CONSTRAINTS)/mxu_func.sdc
+CLOCKROOT_WORK     := $(CURDIR)/$(BUILD)/$(CLOCKROOT_NAME)
+CLOCKROOT_FLOW_WORK := $(CLOCKROOT_WORK)/flow
+CLOCKROOT_RESULTS  := $(CLOCKROOT_FLOW_WORK)/results/asap7/$(TOP)/$(CLOCKROOT_NAME)
+CLOCKROOT_BACKEND  := $(CLOCKROOT_WORK)/backend
+CLOCKROOT_CHAINS   := $(CLOCKROOT_RESULTS)/mxu_scan_chains.txt
+CLOCKROOT_MUX_LOOKUP := flow/clockroot_mux.tcl
+
+clockroot_step      = $(call variant_flow_make_sdc,$(CLOCKROOT_CONFIG),$(CLOCKROOT_FLOW_WORK),$(CLOCKROOT_NAME),$(CLOCKROOT_SYNTH_NETLIST),$(CLOCKROOT_FUNC_SDC)) $(1)
+
+.PHONY: clockroot-floorplan clockroot-place clockroot-cts clockroot-grt clockroot-route clockroot-final
+
+clockroot-floorplan: $(CLOCKROOT_RESULTS)/2_floorplan.odb
+
+$(CLOCKROOT_RESULTS)/1_synth.odb: $(CLOCKROOT_SYNTH_NETLIST) $(CLOCKROOT_FUNC_SDC) $(FLOW_CONFIG) $(RECOVERY_CONFIG) $(SPARES_CONFIG) \
+        $(CLOCKROOT_CONFIG)
+	mkdir -p $(CLOCKROOT_RESULTS)
+	cp $(CLOCKROOT_SYNTH_NETLIST) $(CLOCKROOT_RESULTS)/1_2_yosys.v
+	cp $(CLOCKROOT_FUNC_SDC) $(CLOCKROOT_RESULTS)/1_2_yosys.sdc
+	$(call clockroot_step,do-1_synth)
+
+$(CLOCKROOT_RESULTS)/2_1_floorplan.odb: $(CLOCKROOT_RESULTS)/1_synth.odb flow/clockroot_floorplan.tcl flow/clockroot_scan_insert.tcl \
+        flow/pins.tcl $(CLOCKROOT_MUX_LOOKUP)
+	$(call clockroot_step,do-2_1_floorplan)
+
+$(CLOCKROOT_RESULTS)/2_2_floorplan_macro.odb: $(CLOCKROOT_RESULTS)/2_1_floorplan.odb
+	$(call clockroot_step,do-2_2_floorplan_macro)
+
+$(CLOCKROOT_RESULTS)/2_3_floorplan_tapcell.odb: $(CLOCKROOT_RESULTS)/2_2_floorplan_macro.odb flow/clockroot_clock_root.tcl
+	$(call clockroot_step,do-2_3_floorplan_tapcell)
+
+$(CLOCKROOT_RESULTS)/2_floorplan.odb: $(CLOCKROOT_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl
+	$(call clockroot_step,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
+
+clockroot-place: $(CLOCKROOT_RESULTS)/3_place.odb
+
+$(CLOCKROOT_RESULTS)/3_1_place_gp_skip_io.odb: $(CLOCKROOT_RESULTS)/2_floorplan.odb
+	$(call clockroot_step,do-3_1_place_gp_skip_io)
+
+$(CLOCKROOT_RESULTS)/3_2_place_iop.odb: $(CLOCKROOT_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_RESULTS)/3_2_place_iop.odb flow/recovery_pins.tcl
+	$(call clockroot_step,do-3_2_place_iop)
+
+$(CLOCKROOT_RESULTS)/3_3_place_gp.odb: $(CLOCKROOT_RESULTS)/3_2_place_iop.odb flow/clockroot_place.tcl flow/clockroot_spare_islands.tcl \
+        flow/clockroot_scan_stitch.tcl
+	$(call clockroot_step,do-3_3_place_gp)
+
+$(CLOCKROOT_RESULTS)/3_4_place_resized.odb: $(CLOCKROOT_RESULTS)/3_3_place_gp.odb
+	$(call clockroot_step,do-3_4_place_resized)
+
+$(CLOCKROOT_RESULTS)/3_place.odb: $(CLOCKROOT_RESULTS)/3_4_place_resized.odb flow/spares_detail_place.tcl flow/detail_place.tcl \
+        flow/spare_ports.tcl
+	$(call clockroot_step,do-3_5_place_dp do-3_place do-3_place.sdc)
+
+# -----------------------------------------------------------------------------
+# Release 1.5 clock tree and routing
+# -----------------------------------------------------------------------------
+
+clockroot-cts: $(CLOCKROOT_RESULTS)/4_cts.odb
+
+$(CLOCKROOT_RESULTS)/4_1_cts.odb: $(CLOCKROOT_RESULTS)/3_place.odb flow/cts.tcl flow/clockroot_cts.tcl
+	$(call clockroot_step,do-4_1_cts)
+
+$(CLOCKROOT_RESULTS)/4_cts.odb: $(CLOCKROOT_RESULTS)/4_1_cts.odb
+	$(call clockroot_step,do-4_cts)
+
+clockroot-grt: $(CLOCKROOT_RESULTS)/5_1_grt.odb
+
+$(CLOCKROOT_RESULTS)/5_1_grt.odb: $(CLOCKROOT_RESULTS)/4_cts.odb flow/global_route.tcl
+	$(call clockroot_step,do-5_1_grt)
+
+$(CLOCKROOT_RESULTS)/5_2_route.odb: $(CLOCKROOT_RESULTS)/5_1_grt.odb
+	$(call clockroot_step,do-5_2_route)
+
+# The routed database goes through the input port buffer sizing, the
+# matching of the unread control inputs' buffers, the design rule repair
+# in capture and the timing repair of each mode at each corner, as in
+# release 1.4, with the release 1.5 constraints. The hold margin is the
+# release's hold goal (6 ps) and 1 ps.
+CLOCKROOT_ECO_DIR  := $(CLOCKROOT_BACKEND)/eco
+CLOCKROOT_ECO_ENV   = . $(CLOCKROOT_ECO_DIR)/settings.sh && \
+                      ECO_FILL_CELLS="$$FILL_CELLS" ECO_DONT_USE="$$DONT_USE_CELLS" \
+                      ECO_REPORTS=$(CLOCKROOT_ECO_DIR) ECO_HOLD_MARGIN=7 \
+                      MXU_FLOW=$(CURDIR)/flow MXU_CONSTRAINTS=$(CURDIR)/$(CLOCKROOT_CONSTRAINTS) \
+                      PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+
+clockroot-route: $(CLOCKROOT_RESULTS)/5_route.odb
+
+$(CLOCKROOT_RESULTS)/5_route.odb: $(CLOCKROOT_RESULTS)/5_2_route.odb flow/recovery_eco.tcl flow/eco_route.tcl flow/recovery_port_hold.tcl \
+        flow/spares_port_route.tcl flow/spare_ports.tcl flow/grade_eco_design.tcl $(wildcard $(CLOCKROOT_CONSTRAINTS)/*.sdc)
+	$(call clockroot_step,do-5_3_fillcell do-5_route.sdc)
+	mkdir -p $(CLOCKROOT_ECO_DIR)
+	$(call clockroot_step,$(addprefix print-,$(ECO_SETTINGS))) \
+	    | sed -n "s/^\([A-Z0-9_]*\): \(.*\)$$/export \1='\2'/p" > $(CLOCKROOT_ECO_DIR)/settings.sh
+	cp $(CLOCKROOT_RESULTS)/5_3_fillcell.odb $(CLOCKROOT_ECO_DIR)/eco.odb
+	for step in $(RECOVERY_PORT_STEPS); do \
+	  mode=$${step%:*}; corner=$${step#*:}; name=ports_$${mode}_$$corner; \
+	  $(CLOCKROOT_ECO_ENV) ECO_LIBS="$$(eval echo \$$$${corner}_LIB_FILES)" ECO_MODE=$$mode ECO_CORNER=$$corner \
+	  ECO_INPUT=$(CLOCKROOT_ECO_DIR)/eco.odb ECO_OUTPUT=$(CLOCKROOT_ECO_DIR)/eco_placed.odb \
+	      $(call layout_script,flow/recovery_port_hold.tcl,$(CLOCKROOT_ECO_DIR)/$$name.log) || exit 1; \
+	  $(CLOCKROOT_ECO_ENV) ECO_LIBS="$$SLOW_LIB_FILES" ECO_INPUT=$(CLOCKROOT_ECO_DIR)/eco_placed.odb ECO_OUTPUT=$(CLOCKROOT_ECO_DIR)/eco.odb \
+	      $(call layout_script,flow/eco_route.tcl,$(CLOCKROOT_ECO_DIR)/$${name}_route.log) || exit 1; \
+	  grep -E "^ECO .*(sized|wires)" $(CLOCKROOT_ECO_DIR)/$$name.log; \
+	  grep -E "DRT-0199" $(CLOCKROOT_ECO_DIR)/$${name}_route.log | tail -1; \
+	done
+	$(CLOCKROOT_ECO_ENV) ECO_INPUT=$(CLOCKROOT_ECO_DIR)/eco.odb ECO_OUTPUT=$(CLOCKROOT_ECO_DIR)/eco_placed.odb \
+	    $(call layout_script,flow/spares_port_route.tcl,$(CLOCKROOT_ECO_DIR)/spare_ports.log)
+	grep -E "^(ECO s|Spare port)" $(CLOCKROOT_ECO_DIR)/spare_ports.log
+	$(CLOCKROOT_ECO_ENV) ECO_LIBS="$$SLOW_LIB_FILES" ECO_INPUT=$(CLOCKROOT_ECO_DIR)/eco_placed.odb ECO_OUTPUT=$(CLOCKROOT_ECO_DIR)/eco.odb \
+	    $(call layout_script,flow/eco_route.tcl,$(CLOCKROOT_ECO_DIR)/spare_ports_route.log)
+	for mode in $(SPARES_DESIGN_RULE_MODES); do \
+	  name=design_rules_$$mode; \
+	  $(CLOCKROOT_ECO_ENV) ECO_LIBS="$$SLOW_LIB_FILES" ECO_MODE=$$mode \
+	  ECO_INPUT=$(CLOCKROOT_ECO_DIR)/eco.odb ECO_OUTPUT=$(CLOCKROOT_ECO_DIR)/eco_placed.odb \
+	      $(call layout_script,flow/grade_eco_design.tcl,$(CLOCKROOT_ECO_DIR)/$$name.log) || exit 1; \
+	  $(CLOCKROOT_ECO_ENV) ECO_LIBS="$$SLOW_LIB_FILES" ECO_INPUT=$(CLOCKROOT_ECO_DIR)/eco_placed.odb ECO_OUTPUT=$(CLOCKROOT_ECO_DIR)/eco.odb \
+	      $(call layout_script,flow/eco_route.tcl,$(CLOCKROOT_ECO_DIR)/$${name}_route.log) || exit 1; \
+	  grep -E "^ECO design rules .*cells" $(CLOCKROOT_ECO_DIR)/$$name.log; \
+	  grep -E "DRT-0199" $(CLOCKROOT_ECO_DIR)/$${name}_route.log | tail -1; \
+	done
+	for step in $(ECO_STEPS); do \
+	  mode=$${step%:*}; corner=$${step#*:}; name=$${mode}_$$corner; \
+	  $(CLOCKROOT_ECO_ENV) ECO_LIBS="$$(eval echo \$$$${corner}_LIB_FILES)" ECO_MODE=$$mode ECO_CORNER=$$corner \
+	  ECO_INPUT=$(CLOCKROOT_ECO_DIR)/eco.odb ECO_OUTPUT=$(CLOCKROOT_ECO_DIR)/eco_placed.odb \
+	      $(call layout_script,flow/recovery_eco.tcl,$(CLOCKROOT_ECO_DIR)/$$name.log) || exit 1; \
+	  cp $(CLOCKROOT_ECO_DIR)/eco_placed.odb $(CLOCKROOT_ECO_DIR)/$${name}_placed.odb; \
+	  $(CLOCKROOT_ECO_ENV) ECO_LIBS="$$SLOW_LIB_FILES" ECO_INPUT=$(CLOCKROOT_ECO_DIR)/eco_placed.odb ECO_OUTPUT=$(CLOCKROOT_ECO_DIR)/eco.odb \
+	      $(call layout_script,flow/eco_route.tcl,$(CLOCKROOT_ECO_DIR)/$${name}_route.log) || exit 1; \
+	  echo "$$name: $$(grep -E 'RSZ-0032|wires of' $(CLOCKROOT_ECO_DIR)/$$name.log | tr '\n' ' ')"; \
+	  grep -E "DRT-0199" $(CLOCKROOT_ECO_DIR)/$${name}_route.log | tail -1; \
+	done
+	cp $(CLOCKROOT_ECO_DIR)/eco.odb $@
+
+# -----------------------------------------------------------------------------
+# Release 1.5 final database and layout
+# -----------------------------------------------------------------------------
+
+clockroot-final: $(CLOCKROOT_RESULTS)/6_final.gds
+
+$(CLOCKROOT_RESULTS)/6_final.def: $(CLOCKROOT_RESULTS)/5_route.odb flow/final.tcl
+	$(call clockroot_step,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+
+$(CLOCKROOT_RESULTS)/6_final.gds: $(CLOCKROOT_RESULTS)/6_final.def
+	$(call clockroot_step,do-gds)
+
+$(CLOCKROOT_RESULTS)/6_final.odb: $(CLOCKROOT_RESULTS)/6_final.def
+
+# The registers at the scan ports follow the chains of release 1.5.
+clockroot-offsets: signoff/mxu-clock-root.offsets.toml
+
+signoff/mxu-clock-root.offsets.toml: $(CLOCKROOT_RESULTS)/3_place.odb scripts/scan_offsets.py
+	python3 -B scripts/scan_offsets.py $(CLOCKROOT_CHAINS) $@
