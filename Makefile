@@ -501,6 +501,7 @@ HANDOFF_FILES      := $(addprefix $(HANDOFF_DIR)/,mxu.gds mxu.lef mxu.v mxu_pins
         case-handoff_chain_length case-handoff_spef_net case-handoff_drop_layout
 
 include tools/handoff.mk
+include tools/clockroot_checks.mk
 
 handoff: $(HANDOFF_DIR)/read_back.log
 
@@ -2351,6 +2352,22 @@ $(CLOCKROOT_RTL_FILES): $(CLOCKROOT_SOURCES)/rtl.stamp ;
 $(CLOCKROOT_SYNTH_NETLIST): $(CLOCKROOT_RTL_FILES) $(FUNC_SDC) tools/clockroot_synth.tcl
 	$(call synthesize_clockroot,$(CLOCKROOT_SOURCES),$@)
 
+# The layout takes the release 1.4.1 netlist with its nine AO22 muxes
+# replaced by the three NAND2 cells of the new mux module, so that all
+# other logic is the netlist of release 1.4.1. Synthesized anew, the
+# patched RTL came out of a first layout 49 um2 and 0.29 mW above release
+# 1.4 (run 27), from a new optimization of logic that did not change. The
+# synthesized netlist stays as the reference of the root arcs check.
+CLOCKROOT_NETLIST  := $(CLOCKROOT_BUILD)/netlist/mxu.v
+
+.PHONY: clockroot-netlist
+
+clockroot-netlist: $(CLOCKROOT_NETLIST)
+
+$(CLOCKROOT_NETLIST): $(IRQ_SYNTH_NETLIST) scripts/clockroot_netlist.py
+	mkdir -p $(dir $@)
+	python3 -B scripts/clockroot_netlist.py $(IRQ_SYNTH_NETLIST) $@
+
 clockroot-sim: $(CLOCKROOT_DESIGN)
 	$(MAKE) --no-print-directory sim SIM_DIR=$(CLOCKROOT_SIM_DIR) SIM_RUNS="$(IRQ_SIM_RUNS)" \
 	    SIM_SOURCES="$(sort $(wildcard models/*.v)) $(CLOCKROOT_RTL_FILES) $(CLOCKROOT_SOURCES)/tb/mxu_tb_pkg.sv $(CLOCKROOT_SOURCES)/tb/mxu_tb.sv"
@@ -2371,16 +2388,16 @@ CLOCKROOT_BACKEND  := $(CLOCKROOT_WORK)/backend
 CLOCKROOT_CHAINS   := $(CLOCKROOT_RESULTS)/mxu_scan_chains.txt
 CLOCKROOT_MUX_LOOKUP := flow/clockroot_mux.tcl
 
-clockroot_step      = $(call variant_flow_make_sdc,$(CLOCKROOT_CONFIG),$(CLOCKROOT_FLOW_WORK),$(CLOCKROOT_NAME),$(CLOCKROOT_SYNTH_NETLIST),$(CLOCKROOT_FUNC_SDC)) $(1)
+clockroot_step      = $(call variant_flow_make_sdc,$(CLOCKROOT_CONFIG),$(CLOCKROOT_FLOW_WORK),$(CLOCKROOT_NAME),$(CLOCKROOT_NETLIST),$(CLOCKROOT_FUNC_SDC)) $(1)
 
 .PHONY: clockroot-floorplan clockroot-place clockroot-cts clockroot-grt clockroot-route clockroot-final
 
 clockroot-floorplan: $(CLOCKROOT_RESULTS)/2_floorplan.odb
 
-$(CLOCKROOT_RESULTS)/1_synth.odb: $(CLOCKROOT_SYNTH_NETLIST) $(CLOCKROOT_FUNC_SDC) $(FLOW_CONFIG) $(RECOVERY_CONFIG) $(SPARES_CONFIG) \
+$(CLOCKROOT_RESULTS)/1_synth.odb: $(CLOCKROOT_NETLIST) $(CLOCKROOT_FUNC_SDC) $(FLOW_CONFIG) $(RECOVERY_CONFIG) $(SPARES_CONFIG) \
         $(CLOCKROOT_CONFIG)
 	mkdir -p $(CLOCKROOT_RESULTS)
-	cp $(CLOCKROOT_SYNTH_NETLIST) $(CLOCKROOT_RESULTS)/1_2_yosys.v
+	cp $(CLOCKROOT_NETLIST) $(CLOCKROOT_RESULTS)/1_2_yosys.v
 	cp $(CLOCKROOT_FUNC_SDC) $(CLOCKROOT_RESULTS)/1_2_yosys.sdc
 	$(call clockroot_step,do-1_synth)
 
@@ -2440,17 +2457,24 @@ $(CLOCKROOT_RESULTS)/5_2_route.odb: $(CLOCKROOT_RESULTS)/5_1_grt.odb
 # matching of the unread control inputs' buffers, the design rule repair
 # in capture and the timing repair of each mode at each corner, as in
 # release 1.4, with the release 1.5 constraints. The hold margin is the
-# release's hold goal (6 ps) and 1 ps.
+# release's hold goal (6 ps) and 8 ps for the difference between the
+# layout tool's extraction and sign-off's: on paths between two group trees,
+# which share no clock path below the test clock port, sign-off saw up to
+# 6.9 ps less hold slack at FF than the layout tool (run 28). The port
+# buffers take 16 ps for the same reason on the ring column's long clock
+# wires (flow/clockroot_port_hold.tcl). The capture repair moved cells on
+# shift paths, so shift at FF is repaired again last.
 CLOCKROOT_ECO_DIR  := $(CLOCKROOT_BACKEND)/eco
+CLOCKROOT_ECO_STEPS := $(ECO_STEPS) shift:FAST
 CLOCKROOT_ECO_ENV   = . $(CLOCKROOT_ECO_DIR)/settings.sh && \
                       ECO_FILL_CELLS="$$FILL_CELLS" ECO_DONT_USE="$$DONT_USE_CELLS" \
-                      ECO_REPORTS=$(CLOCKROOT_ECO_DIR) ECO_HOLD_MARGIN=7 \
+                      ECO_REPORTS=$(CLOCKROOT_ECO_DIR) ECO_HOLD_MARGIN=14 ECO_PORT_HOLD_MARGIN=16 \
                       MXU_FLOW=$(CURDIR)/flow MXU_CONSTRAINTS=$(CURDIR)/$(CLOCKROOT_CONSTRAINTS) \
                       PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 
 clockroot-route: $(CLOCKROOT_RESULTS)/5_route.odb
 
-$(CLOCKROOT_RESULTS)/5_route.odb: $(CLOCKROOT_RESULTS)/5_2_route.odb flow/recovery_eco.tcl flow/eco_route.tcl flow/recovery_port_hold.tcl \
+$(CLOCKROOT_RESULTS)/5_route.odb: $(CLOCKROOT_RESULTS)/5_2_route.odb flow/clockroot_eco.tcl flow/eco_route.tcl flow/clockroot_port_hold.tcl \
         flow/spares_port_route.tcl flow/spare_ports.tcl flow/grade_eco_design.tcl $(wildcard $(CLOCKROOT_CONSTRAINTS)/*.sdc)
 	$(call clockroot_step,do-5_3_fillcell do-5_route.sdc)
 	mkdir -p $(CLOCKROOT_ECO_DIR)
@@ -2461,7 +2485,7 @@ $(CLOCKROOT_RESULTS)/5_route.odb: $(CLOCKROOT_RESULTS)/5_2_route.odb flow/recove
 	  mode=$${step%:*}; corner=$${step#*:}; name=ports_$${mode}_$$corner; \
 	  $(CLOCKROOT_ECO_ENV) ECO_LIBS="$$(eval echo \$$$${corner}_LIB_FILES)" ECO_MODE=$$mode ECO_CORNER=$$corner \
 	  ECO_INPUT=$(CLOCKROOT_ECO_DIR)/eco.odb ECO_OUTPUT=$(CLOCKROOT_ECO_DIR)/eco_placed.odb \
-	      $(call layout_script,flow/recovery_port_hold.tcl,$(CLOCKROOT_ECO_DIR)/$$name.log) || exit 1; \
+	      $(call layout_script,flow/clockroot_port_hold.tcl,$(CLOCKROOT_ECO_DIR)/$$name.log) || exit 1; \
 	  $(CLOCKROOT_ECO_ENV) ECO_LIBS="$$SLOW_LIB_FILES" ECO_INPUT=$(CLOCKROOT_ECO_DIR)/eco_placed.odb ECO_OUTPUT=$(CLOCKROOT_ECO_DIR)/eco.odb \
 	      $(call layout_script,flow/eco_route.tcl,$(CLOCKROOT_ECO_DIR)/$${name}_route.log) || exit 1; \
 	  grep -E "^ECO .*(sized|wires)" $(CLOCKROOT_ECO_DIR)/$$name.log; \
@@ -2482,11 +2506,11 @@ $(CLOCKROOT_RESULTS)/5_route.odb: $(CLOCKROOT_RESULTS)/5_2_route.odb flow/recove
 	  grep -E "^ECO design rules .*cells" $(CLOCKROOT_ECO_DIR)/$$name.log; \
 	  grep -E "DRT-0199" $(CLOCKROOT_ECO_DIR)/$${name}_route.log | tail -1; \
 	done
-	for step in $(ECO_STEPS); do \
-	  mode=$${step%:*}; corner=$${step#*:}; name=$${mode}_$$corner; \
+	index=0; for step in $(CLOCKROOT_ECO_STEPS); do \
+	  index=$$((index + 1)); mode=$${step%:*}; corner=$${step#*:}; name=$${index}_$${mode}_$$corner; \
 	  $(CLOCKROOT_ECO_ENV) ECO_LIBS="$$(eval echo \$$$${corner}_LIB_FILES)" ECO_MODE=$$mode ECO_CORNER=$$corner \
 	  ECO_INPUT=$(CLOCKROOT_ECO_DIR)/eco.odb ECO_OUTPUT=$(CLOCKROOT_ECO_DIR)/eco_placed.odb \
-	      $(call layout_script,flow/recovery_eco.tcl,$(CLOCKROOT_ECO_DIR)/$$name.log) || exit 1; \
+	      $(call layout_script,flow/clockroot_eco.tcl,$(CLOCKROOT_ECO_DIR)/$$name.log) || exit 1; \
 	  cp $(CLOCKROOT_ECO_DIR)/eco_placed.odb $(CLOCKROOT_ECO_DIR)/$${name}_placed.odb; \
 	  $(CLOCKROOT_ECO_ENV) ECO_LIBS="$$SLOW_LIB_FILES" ECO_INPUT=$(CLOCKROOT_ECO_DIR)/eco_placed.odb ECO_OUTPUT=$(CLOCKROOT_ECO_DIR)/eco.odb \
 	      $(call layout_script,flow/eco_route.tcl,$(CLOCKROOT_ECO_DIR)/$${name}_route.log) || exit 1; \
@@ -2514,3 +2538,353 @@ clockroot-offsets: signoff/mxu-clock-root.offsets.toml
 
 signoff/mxu-clock-root.offsets.toml: $(CLOCKROOT_RESULTS)/3_place.odb scripts/scan_offsets.py
 	python3 -B scripts/scan_offsets.py $(CLOCKROOT_CHAINS) $@
+
+# -----------------------------------------------------------------------------
+# Release 1.5 own checks
+# -----------------------------------------------------------------------------
+
+# The release 1.4 checks run through copies that find each root mux by the
+# nets of its module, beside the three checks of the clock root: root
+# arcs, mode change and function. The checks read the routed layout, which
+# the sign-off target builds first, so that make starts no layout from here.
+CLOCKROOT_CHECK_DIR := $(BUILD)/checks-$(CLOCKROOT_NAME)
+CLOCKROOT_CASE_DIR := $(CLOCKROOT_CHECK_DIR)/cases
+CLOCKROOT_LAYOUT_DB := $(CLOCKROOT_RESULTS)/6_final.odb
+CLOCKROOT_LAYOUT_SPEF := $(CLOCKROOT_RESULTS)/6_final.spef
+CLOCKROOT_LIST_FILE := $(CLOCKROOT_CHECK_DIR)/spare_list/mxu_spare_cells.csv
+CLOCKROOT_LAYOUT_FILES := $(CLOCKROOT_RESULTS)/6_final.gds $(CLOCKROOT_NETLIST) $(CLOCKROOT_DESIGN) signoff/mxu.sources.toml \
+                      signoff/mxu-clock-root.offsets.toml $(ECO_RESULTS)/6_final.def
+
+# A bad input of release 1.5 where the case names a root mux cell: $(1) case.
+clockroot_case_file = $(firstword $(wildcard tests/cases/clockroot_$(1).tcl) tests/cases/$(1).tcl)
+
+.PHONY: clockroot-checks clockroot-check-floorplan clockroot-check-spares clockroot-measure-delay-line \
+        clockroot-clock-trees clockroot-spare-list clockroot-check-cases clockroot-hold-cells clockroot-reset-mask
+
+clockroot-checks: $(CLOCKROOT_LAYOUT_FILES)
+	status=0; \
+	for target in clockroot-check-floorplan clockroot-check-spares clockroot-measure-delay-line clockroot-clock-trees \
+	              clockroot-spare-list clockroot-hold-cells clockroot-reset-mask clockroot-root-arcs-routed \
+	              clockroot-root-arcs clockroot-root-arcs-case clockroot-root-delays clockroot-root-delays-case \
+	              clockroot-mode-change clockroot-mode-change-case clockroot-function clockroot-function-case \
+	              clockroot-check-cases; do \
+	  echo "=== $$target"; \
+	  $(MAKE) --no-print-directory $$target || { echo "=== $$target: FAIL"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory scan-shift-sim reset-x-check CHECK_DIR=$(CLOCKROOT_CHECK_DIR) \
+	    SCAN_CHAINS=$(CLOCKROOT_CHAINS) SIM_NETLIST=$(CLOCKROOT_RESULTS)/6_final.v RESET_X_RTL="$(CLOCKROOT_RTL_FILES)" || status=1; \
+	exit $$status
+
+clockroot-check-floorplan: $(CHECK_SETTINGS_FILE)
+	mkdir -p $(CLOCKROOT_CHECK_DIR)
+	$(call check_layout,scripts/clockroot_check_floorplan.tcl,$(CLOCKROOT_LAYOUT_DB),CHECK_CHAINS=$(CLOCKROOT_CHAINS),$(CLOCKROOT_CHECK_DIR)/floorplan.log)
+
+clockroot-check-spares: $(CHECK_SETTINGS_FILE)
+	mkdir -p $(CLOCKROOT_CHECK_DIR)
+	$(call check_layout,scripts/clockroot_check_spares.tcl,$(CLOCKROOT_LAYOUT_DB),CHECK_CHAINS=$(CLOCKROOT_CHAINS),$(CLOCKROOT_CHECK_DIR)/spares.log)
+
+# The measured tap delays also set the scan shift simulation's stagger.
+clockroot-measure-delay-line: $(CHECK_SETTINGS_FILE)
+	mkdir -p $(CLOCKROOT_CHECK_DIR)
+	$(call check_layout,scripts/clockroot_measure_delay_line.tcl,$(CLOCKROOT_LAYOUT_DB),DELAY_TABLE=$(CLOCKROOT_CHECK_DIR)/delay_line.txt \
+	    CHECK_SPEF=$(CLOCKROOT_LAYOUT_SPEF),$(CLOCKROOT_CHECK_DIR)/delay_line.log)
+
+clockroot_clock_report = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CLOCK_CORNER=$(2) CLOCK_DATABASE=$(1) \
+                         CLOCK_SDC=$(CLOCKROOT_FUNC_SDC) CLOCK_SPEF=$(CLOCKROOT_LAYOUT_SPEF) \
+                         $(call layout_script,flow/clockroot_clock_report.tcl,$(3))
+
+clockroot-clock-trees:
+	mkdir -p $(CLOCKROOT_CHECK_DIR)/clock_trees
+	status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  $(call clockroot_clock_report,$(CLOCKROOT_LAYOUT_DB),$$corner,$(CLOCKROOT_CHECK_DIR)/clock_trees/$$corner.log) || status=1; \
+	  sed -n '/^Clock trees at/,/^$$/p' $(CLOCKROOT_CHECK_DIR)/clock_trees/$$corner.log; \
+	  grep -E '^(PASS|FAIL) |^CLOCK TREES' $(CLOCKROOT_CHECK_DIR)/clock_trees/$$corner.log; \
+	done; \
+	exit $$status
+
+# The spare cell list, read back against the database, which must fail on a
+# copy with one master changed.
+clockroot-spare-list: $(CHECK_SETTINGS_FILE)
+	mkdir -p $(dir $(CLOCKROOT_LIST_FILE))
+	$(call check_command,flow/clockroot_handoff_spares.tcl,$(CLOCKROOT_LAYOUT_DB),SPARE_LIST=$(CLOCKROOT_LIST_FILE)) \
+	    > $(CLOCKROOT_LIST_FILE:.csv=.log) 2>&1 || { tail -5 $(CLOCKROOT_LIST_FILE:.csv=.log); false; }
+	grep -E "^Spare cells" $(CLOCKROOT_LIST_FILE:.csv=.log)
+	$(call check_command,flow/handoff_read_spares.tcl,$(CLOCKROOT_LAYOUT_DB),SPARE_LIST=$(CLOCKROOT_LIST_FILE)) \
+	    > $(CLOCKROOT_LIST_FILE:.csv=_read_back.log) 2>&1 || { grep -E "^(PASS|FAIL)" $(CLOCKROOT_LIST_FILE:.csv=_read_back.log); false; }
+	grep -E "^(PASS|FAIL)" $(CLOCKROOT_LIST_FILE:.csv=_read_back.log)
+	sed -f tests/cases/handoff_spare_master.sed $(CLOCKROOT_LIST_FILE) > $(CLOCKROOT_LIST_FILE:.csv=_case.csv)
+	$(call expect_failure,$(call check_command,flow/handoff_read_spares.tcl,$(CLOCKROOT_LAYOUT_DB),SPARE_LIST=$(CLOCKROOT_LIST_FILE:.csv=_case.csv)),$(CLOCKROOT_LIST_FILE:.csv=_case.log),^FAIL +master)
+
+# Hold cells by class with the input port buffers sized for hold, and
+# their budget: at most 150 sized port buffers besides the spares, 64 of
+# them on the ring inputs, and 400 with the hold cells. The budget must
+# fail on the routed release 1.4 layout.
+CLOCKROOT_HOLD_BUDGET := --max-port-buffers 150 --max-ring 64 --max-total 400
+
+clockroot-hold-cells: $(CHECK_SETTINGS_FILE)
+	mkdir -p $(CLOCKROOT_CHECK_DIR)/cases
+	status=0; \
+	$(HOLD_CELL_COUNT) --netlist $(CLOCKROOT_RESULTS)/6_final.v > $(CLOCKROOT_CHECK_DIR)/hold_cells.txt || status=1; \
+	cat $(CLOCKROOT_CHECK_DIR)/hold_cells.txt; \
+	. $(CHECK_SETTINGS_FILE) && python3 -B scripts/port_hold_buffers.py --netlist $(CLOCKROOT_RESULTS)/6_final.v \
+	    --lef $$SC_LEF $$ADDITIONAL_LEFS --hold-table $(CLOCKROOT_CHECK_DIR)/hold_cells.txt \
+	    > $(CLOCKROOT_CHECK_DIR)/port_hold_buffers.txt || status=1; \
+	cat $(CLOCKROOT_CHECK_DIR)/port_hold_buffers.txt; \
+	python3 -B scripts/hold_budget.py --table $(CLOCKROOT_CHECK_DIR)/port_hold_buffers.txt \
+	    --netlist $(CLOCKROOT_RESULTS)/6_final.v $(CLOCKROOT_HOLD_BUDGET) || status=1; \
+	$(call expect_failure,python3 -B scripts/hold_budget.py --table $(BUILD)/checks-spares/port_hold_buffers.txt \
+	    --netlist $(SPARES_RESULTS)/6_final.v $(CLOCKROOT_HOLD_BUDGET),$(CLOCKROOT_CHECK_DIR)/cases/hold_budget_release_1_4.log,^FAIL budget port buffers) \
+	    || status=1; \
+	exit $$status
+
+# MASK_ALL known, and 0, after both resets, in the patched RTL and in the
+# routed netlist.
+clockroot-reset-mask: tests/reset_x_mask_tb.sv
+	mkdir -p $(CLOCKROOT_CHECK_DIR)/reset_mask
+	python3 -B scripts/sim_netlist.py $(CLOCKROOT_RESULTS)/6_final.v $(CLOCKROOT_CHECK_DIR)/reset_mask/netlist.v
+	$(call bench_run,$(call reset_mask_command,$(CLOCKROOT_RTL_FILES)),$(CLOCKROOT_CHECK_DIR)/reset_mask/rtl.log,RESET MASK)
+	$(call bench_run,$(call reset_mask_command,$(CLOCKROOT_CHECK_DIR)/reset_mask/netlist.v),$(CLOCKROOT_CHECK_DIR)/reset_mask/netlist.log,RESET MASK)
+
+# The bad inputs of the release 1.2 and 1.4 checks, with the release 1.5
+# copy of each case that names a root mux cell or a spare port of release
+# 1.4.
+clockroot-check-cases: $(addprefix clockroot-case-,$(FLOORPLAN_CASES) $(CHAINS_CASES) $(SPARES_CASES) \
+                       spares_release_1_0 spares_chains_missing spares_chains_unparsed delay_line_stage clock_tree_delay)
+
+clockroot-case-floorplan_%: $(CHECK_SETTINGS_FILE)
+	$(call check_edit,$(CLOCKROOT_LAYOUT_DB),$(call clockroot_case_file,floorplan_$*),$(CLOCKROOT_CASE_DIR)/floorplan_$*.odb)
+	$(call expect_failure,$(call check_command,scripts/clockroot_check_floorplan.tcl,$(CLOCKROOT_CASE_DIR)/floorplan_$*.odb,CHECK_CHAINS=$(CLOCKROOT_CHAINS)),$(CLOCKROOT_CASE_DIR)/floorplan_$*.log,^FAIL +$*)
+
+clockroot-case-chains_%: $(CHECK_SETTINGS_FILE)
+	mkdir -p $(CLOCKROOT_CASE_DIR)
+	sed -f tests/cases/chains_$*.sed $(CLOCKROOT_CHAINS) > $(CLOCKROOT_CASE_DIR)/chains_$*.txt
+	$(call expect_failure,$(call check_command,scripts/clockroot_check_floorplan.tcl,$(CLOCKROOT_LAYOUT_DB),CHECK_CHAINS=$(CLOCKROOT_CASE_DIR)/chains_$*.txt),$(CLOCKROOT_CASE_DIR)/chains_$*.log,^FAIL +$*)
+
+clockroot-case-spares_release_1_0: $(CHECK_SETTINGS_FILE)
+	mkdir -p $(CLOCKROOT_CASE_DIR)
+	$(call expect_failure,$(call check_command,scripts/clockroot_check_spares.tcl,$(FLOW_RESULTS)/3_place.odb,CHECK_CHAINS=$(SCAN_CHAIN_FILE)),$(CLOCKROOT_CASE_DIR)/spares_release_1_0.log,^FAIL +islands)
+
+clockroot-case-spares_chains_missing: $(CHECK_SETTINGS_FILE)
+	mkdir -p $(CLOCKROOT_CASE_DIR)
+	$(call expect_failure,$(call check_command,scripts/clockroot_check_spares.tcl,$(CLOCKROOT_LAYOUT_DB),CHECK_CHAINS=$(CLOCKROOT_CASE_DIR)/no_chains.txt),$(CLOCKROOT_CASE_DIR)/spares_chains_missing.log,^FAIL +chains)
+
+clockroot-case-spares_chains_unparsed: $(CHECK_SETTINGS_FILE)
+	mkdir -p $(CLOCKROOT_CASE_DIR)
+	sed '10s/ [01]$$/ x/' $(CLOCKROOT_CHAINS) > $(CLOCKROOT_CASE_DIR)/spares_chains_unparsed.txt
+	$(call expect_failure,$(call check_command,scripts/clockroot_check_spares.tcl,$(CLOCKROOT_LAYOUT_DB),CHECK_CHAINS=$(CLOCKROOT_CASE_DIR)/spares_chains_unparsed.txt),$(CLOCKROOT_CASE_DIR)/spares_chains_unparsed.log,^FAIL +chains)
+
+clockroot-case-spares_%: $(CHECK_SETTINGS_FILE)
+	$(call check_edit,$(CLOCKROOT_LAYOUT_DB),$(call clockroot_case_file,spares_$*),$(CLOCKROOT_CASE_DIR)/spares_$*.odb)
+	$(call expect_failure,$(call check_command,scripts/clockroot_check_spares.tcl,$(CLOCKROOT_CASE_DIR)/spares_$*.odb,CHECK_CHAINS=$(CLOCKROOT_CHAINS)),$(CLOCKROOT_CASE_DIR)/spares_$*.log,^FAIL +$(firstword $(subst _, ,$*)))
+
+clockroot-case-delay_line_stage: $(CHECK_SETTINGS_FILE)
+	$(call check_edit,$(CLOCKROOT_LAYOUT_DB),tests/cases/delay_line_stage.tcl,$(CLOCKROOT_CASE_DIR)/delay_line_stage.odb)
+	$(call expect_failure,$(call check_command,scripts/clockroot_measure_delay_line.tcl,$(CLOCKROOT_CASE_DIR)/delay_line_stage.odb),$(CLOCKROOT_CASE_DIR)/delay_line_stage.log,^FAIL +tap 2)
+
+clockroot-case-clock_tree_delay: $(CHECK_SETTINGS_FILE)
+	$(call check_edit,$(CLOCKROOT_LAYOUT_DB),tests/cases/clockroot_clock_tree_delay.tcl,$(CLOCKROOT_CASE_DIR)/clock_tree_delay.odb)
+	$(call expect_failure,(status=0; for corner in $(CLOCK_CORNERS); do \
+	    $(call clockroot_clock_report,$(CLOCKROOT_CASE_DIR)/clock_tree_delay.odb,$$corner,$(CLOCKROOT_CASE_DIR)/clock_tree_delay_$$corner.log) || status=1; \
+	    grep -E '^(PASS|FAIL) ' $(CLOCKROOT_CASE_DIR)/clock_tree_delay_$$corner.log; done; exit $$status),$(CLOCKROOT_CASE_DIR)/clock_tree_delay.log,^FAIL +insertion)
+
+# -----------------------------------------------------------------------------
+# Release 1.5 clock root checks
+# -----------------------------------------------------------------------------
+
+# The root arcs check reads the synthesized release 1.5 netlist unless
+# another is named (ROOT_ARCS_NETLIST=...). It must fail on the release 1.4.1
+# netlist, whose root muxes are AO22 cells with conditional arcs.
+ROOT_ARCS_DIR       := $(CLOCKROOT_CHECK_DIR)/root_arcs
+ROOT_ARCS_NETLIST   ?= $(CLOCKROOT_SYNTH_NETLIST)
+
+root_arcs_command   = . $(CHECK_SETTINGS_FILE) && python3 -B scripts/check_root_arcs.py --netlist $(1) \
+                        --corner SS $$WC_NLDM_LIB_FILES --corner TT $$TC_NLDM_LIB_FILES \
+                        --corner FF $$BC_NLDM_LIB_FILES --macro-liberty $$ADDITIONAL_LIBS
+
+.PHONY: clockroot-root-arcs clockroot-root-arcs-routed clockroot-root-arcs-case clockroot-function clockroot-function-case
+
+clockroot-root-arcs: $(ROOT_ARCS_NETLIST) scripts/check_root_arcs.py $(CHECK_SETTINGS_FILE)
+	mkdir -p $(ROOT_ARCS_DIR)
+	$(call root_arcs_command,$(ROOT_ARCS_NETLIST)) > $(ROOT_ARCS_DIR)/root_arcs.log 2>&1; status=$$?; \
+	    cat $(ROOT_ARCS_DIR)/root_arcs.log; exit $$status
+
+# The same on the routed netlist, with the tree and port buffers.
+clockroot-root-arcs-routed: scripts/check_root_arcs.py $(CHECK_SETTINGS_FILE)
+	mkdir -p $(ROOT_ARCS_DIR)
+	$(call root_arcs_command,$(CLOCKROOT_RESULTS)/6_final.v) > $(ROOT_ARCS_DIR)/root_arcs_routed.log 2>&1; status=$$?; \
+	    cat $(ROOT_ARCS_DIR)/root_arcs_routed.log; exit $$status
+
+clockroot-root-arcs-case: $(IRQ_SYNTH_NETLIST) scripts/check_root_arcs.py $(CHECK_SETTINGS_FILE)
+	mkdir -p $(ROOT_ARCS_DIR)
+	$(call expect_failure,$(call root_arcs_command,$(IRQ_SYNTH_NETLIST)),$(ROOT_ARCS_DIR)/release_1_4_1.log,^FAIL arcs u_clocks\.u_func_mux_0\.u_clock_and_or AO22x2_ASAP7_75t_R conditional)
+
+# -----------------------------------------------------------------------------
+# Function
+# -----------------------------------------------------------------------------
+
+# The equivalence checker takes a netlist on one side, so both RTL sets are
+# proved against the release 1.5 layout netlist, with the stages of the
+# release 1.4.1 synthesis as hints, which makes them equal to each other.
+# The two mux modules are then simulated side by side over the eight
+# states of clk0, clk1 and select, with the old one renamed.
+FUNCTION_DIR        := $(CLOCKROOT_CHECK_DIR)/function
+FUNCTION_REAL        = $(realpath $(BUILD))/checks-clockroot/function
+FUNCTION_STAGES     := $(IRQ_BUILD)/synth/stages
+CLOCK_MUX_NEW       := $(CLOCKROOT_SOURCES)/rtl/mxu_clock_mux.v
+CLOCK_MUX_OLD       := $(FUNCTION_DIR)/mxu_clock_mux_ao22.v
+
+$(CLOCK_MUX_OLD): rtl/mxu_clock_mux.v
+	mkdir -p $(dir $@)
+	sed 's/^module mxu_clock_mux\b/module mxu_clock_mux_ao22/' $< > $@
+
+clockroot-function: $(CLOCKROOT_NETLIST) $(CLOCKROOT_RTL_FILES) $(IRQ_RTL_FILES) $(CLOCK_MUX_OLD) tests/clock_mux_tb.sv
+	status=0; \
+	$(call function_proof,$(FUNCTION_REAL)/release_1_4_1,release_1_4_1,$(IRQ_RTL_FILES),$(CLOCKROOT_NETLIST),$(FUNCTION_STAGES)) \
+	    || status=1; \
+	$(call function_proof,$(FUNCTION_REAL)/release_1_5,release_1_5,$(CLOCKROOT_RTL_FILES),$(CLOCKROOT_NETLIST),$(FUNCTION_STAGES)) \
+	    || status=1; \
+	$(call clock_mux_command,$(CLOCK_MUX_NEW) $(CLOCK_MUX_OLD)) > $(FUNCTION_DIR)/clock_mux.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|ERROR)' $(FUNCTION_DIR)/clock_mux.log; \
+	grep -q '^PASS clock mux' $(FUNCTION_DIR)/clock_mux.log || status=1; \
+	exit $$status
+
+# The new mux with clk0 and clk1 exchanged must fail both the proof and the
+# simulation.
+clockroot-function-case: $(CLOCKROOT_NETLIST) $(CLOCKROOT_RTL_FILES) $(CLOCK_MUX_OLD) tests/clock_mux_tb.sv \
+                         tests/cases/clock_mux_swapped.sed
+	mkdir -p $(FUNCTION_DIR)/case
+	sed -f tests/cases/clock_mux_swapped.sed $(CLOCK_MUX_NEW) > $(FUNCTION_DIR)/case/mxu_clock_mux.v
+	! cmp -s $(CLOCK_MUX_NEW) $(FUNCTION_DIR)/case/mxu_clock_mux.v
+	$(call expect_failure,$(call clock_mux_command,$(FUNCTION_DIR)/case/mxu_clock_mux.v $(CLOCK_MUX_OLD)),$(FUNCTION_DIR)/case/clock_mux.log,^FAIL clock mux)
+	$(call expect_failure,$(call function_proof,$(FUNCTION_REAL)/case/proof,swapped_mux,$(filter-out %/mxu_clock_mux.v,$(CLOCKROOT_RTL_FILES)) $(FUNCTION_DIR)/case/mxu_clock_mux.v,$(CLOCKROOT_NETLIST),$(FUNCTION_STAGES)),$(FUNCTION_DIR)/case/proof.log,^FAIL function swapped_mux$(comma) not equivalent)
+
+# -----------------------------------------------------------------------------
+# Release 1.5 mode change simulation
+# -----------------------------------------------------------------------------
+
+# The routed netlist runs from reset through shift, capture and shift at TT,
+# SS and FF, with delays written from the routed database and parasitics at
+# each corner. MODE_CHANGE_RESULTS names another routed layout, such as release
+# 1.4's. The layout files are not prerequisites, so that make never starts a
+# layout from here.
+MODE_CHANGE_RESULTS      ?= $(CLOCKROOT_RESULTS)
+MODE_CHANGE_DIR     := $(BUILD)/checks-$(CLOCKROOT_NAME)/mode_change
+MODE_CHANGE_CORNERS ?= TT SS FF
+MODE_CHANGE_CASE    := mode_change_retime_rising
+MODE_CHANGE_CASE_DB := $(MODE_CHANGE_DIR)/cases/$(MODE_CHANGE_CASE).odb
+
+.PHONY: clockroot-mode-change clockroot-mode-change-case
+
+# Delays, probes and netlist copy of one corner: $(1) database, $(2) folder,
+# $(3) corner.
+define mode_change_prepare
+	@for file in $(1) $(MODE_CHANGE_RESULTS)/6_final.spef $(MODE_CHANGE_RESULTS)/6_final.v; do \
+	  test -f $$file || { echo "FAIL layout at $(3): no $$file"; exit 1; }; \
+	done
+	mkdir -p $(2)
+	$(call check_command,scripts/mode_change_sdf.tcl,$(1),CHECK_SPEF=$(MODE_CHANGE_RESULTS)/6_final.spef SDF_CORNER=$(3) \
+	    SDF_FILE=$(2)/routed.sdf PROBE_FILE=$(2)/probes.txt) > $(2)/sdf.log 2>&1 \
+	    || { echo "FAIL delays at $(3): see $(2)/sdf.log"; tail -5 $(2)/sdf.log; exit 1; }
+	python3 -B scripts/mode_change_sim.py --netlist $(MODE_CHANGE_RESULTS)/6_final.v --sdf $(2)/routed.sdf \
+	    --probes $(2)/probes.txt --out $(2)
+	rm -f $(2)/routed.sdf
+endef
+
+clockroot-mode-change: $(addprefix clockroot-mode-change-at-,$(MODE_CHANGE_CORNERS))
+
+clockroot-mode-change-at-%: $(CHECK_SETTINGS_FILE)
+	$(call mode_change_prepare,$(MODE_CHANGE_RESULTS)/6_final.odb,$(MODE_CHANGE_DIR)/$*,$*)
+	$(call mode_change_run,$(MODE_CHANGE_DIR)/$*,$*)
+
+# The group 3 retiming flop on the rising edge of tap 3 cuts the high pulse
+# at a change from shift to capture to half the period less the tap delay.
+# The database copy gives the delays of the flop that the netlist copy has.
+clockroot-mode-change-case: $(addprefix clockroot-mode-change-case-at-,$(MODE_CHANGE_CORNERS))
+
+$(MODE_CHANGE_CASE_DB): FORCE
+	$(call check_edit,$(MODE_CHANGE_RESULTS)/6_final.odb,tests/cases/$(MODE_CHANGE_CASE).tcl,$@)
+
+clockroot-mode-change-case-at-%: $(MODE_CHANGE_CASE_DB) $(CHECK_SETTINGS_FILE)
+	$(call mode_change_prepare,$(MODE_CHANGE_CASE_DB),$(MODE_CHANGE_DIR)/cases/$*,$*)
+	sed -i -f tests/cases/$(MODE_CHANGE_CASE).sed $(MODE_CHANGE_DIR)/cases/$*/netlist.v
+	$(call expect_failure,$(call mode_change_command,$(MODE_CHANGE_DIR)/cases/$*,$*),$(MODE_CHANGE_DIR)/cases/$(MODE_CHANGE_CASE)_$*.log,^FAIL group 3 )
+
+# -----------------------------------------------------------------------------
+# Release 1.5 delay through the root muxes
+# -----------------------------------------------------------------------------
+
+# The routed layout with its parasitics when it exists, else the clock tree
+# with parasitics estimated from placement. An empty SPEF asks for the
+# estimate. The databases are not prerequisites, so that a stale stage is
+# never rebuilt by a check.
+ROOT_DELAY_DATABASE    ?= $(firstword $(wildcard $(CLOCKROOT_RESULTS)/6_final.odb) $(CLOCKROOT_RESULTS)/4_cts.odb)
+ROOT_DELAY_SPEF        ?= $(if $(filter %6_final.odb,$(ROOT_DELAY_DATABASE)),$(ROOT_DELAY_DATABASE:.odb=.spef))
+ROOT_DELAY_CONSTRAINTS ?= $(CLOCKROOT_CONSTRAINTS)
+ROOT_DELAY_DIR         ?= $(BUILD)/checks-clockroot/root_delays
+ROOT_DELAY_MODES       := func shift capture
+ROOT_DELAY_CORNERS     := SS TT FF
+
+# $(1) database, $(2) SPEF or empty, $(3) constraints, $(4) corner.
+root_delay_command      = $(call check_command,scripts/root_mux_delays.tcl,$(1),ROOT_DELAY_SPEF=$(2) ROOT_DELAY_SDC=$(3) ROOT_DELAY_CORNER=$(4))
+
+.PHONY: clockroot-root-delays clockroot-root-delays-case
+
+clockroot-root-delays: $(CHECK_SETTINGS_FILE)
+	mkdir -p $(ROOT_DELAY_DIR)
+	status=0; \
+	for mode in $(ROOT_DELAY_MODES); do \
+	  for corner in $(ROOT_DELAY_CORNERS); do \
+	    log=$(ROOT_DELAY_DIR)/$${mode}_$$corner.log; \
+	    $(call root_delay_command,$(ROOT_DELAY_DATABASE),$(ROOT_DELAY_SPEF),$(ROOT_DELAY_CONSTRAINTS)/mxu_$$mode.sdc,$$corner) > $$log 2>&1 || status=1; \
+	    grep -q -E '^(PASS|FAIL) root mux delays' $$log || { echo "FAIL root mux delays $$mode $$corner: no verdict" >> $$log; status=1; }; \
+	  done; \
+	done; \
+	grep -h -E '^(PASS|FAIL) ' $(foreach mode,$(ROOT_DELAY_MODES),$(foreach corner,$(ROOT_DELAY_CORNERS),$(ROOT_DELAY_DIR)/$(mode)_$(corner).log)) \
+	    | tee $(ROOT_DELAY_DIR)/summary.txt | grep ' root mux delays '; \
+	exit $$status
+
+# Release 1.4 after its clock tree, whose AO22 muxes keep several arcs for
+# every edge, must fail in capture at SS.
+clockroot-root-delays-case: $(CHECK_SETTINGS_FILE)
+	mkdir -p $(ROOT_DELAY_DIR)/cases
+	$(call expect_failure,$(call root_delay_command,$(SPARES_RESULTS)/4_cts.odb,,constraints/mxu_capture.sdc,SS),$(ROOT_DELAY_DIR)/cases/release_1_4_capture_SS.log,^FAIL u_test_mux_0 +capture SS: test_clk rise spread)
+
+# -----------------------------------------------------------------------------
+# Release 1.5 in continuous integration
+# -----------------------------------------------------------------------------
+
+# The clockroot variant runs through placement beside the spares variant,
+# whose floorplan and placement scripts it does not share: the constraint,
+# macro and supply check on the globally placed database, the early
+# sign-off, the floorplan and scan check and the spare cell check with its
+# bad inputs on the placed one, through the release 1.5 copies.
+CLOCKROOT_GLOBAL_PLACED := $(CLOCKROOT_RESULTS)/3_3_place_gp.odb
+CLOCKROOT_PLACED_DEF := $(BUILD)/ci/$(CLOCKROOT_NAME)_3_place.def
+CLOCKROOT_CI_DIR   := $(BUILD)/ci/checks-$(CLOCKROOT_NAME)
+
+.PHONY: clockroot-check-placed clockroot-signoff-early clockroot-check-placed-layout clockroot-signoff-function
+
+clockroot-check-placed: $(CLOCKROOT_RESULTS)/3_place.odb
+	$(call placed_check,$(CLOCKROOT_GLOBAL_PLACED),$(CLOCKROOT_FUNC_SDC),$(BUILD)/ci/$(CLOCKROOT_NAME)_check_placed.log)
+
+$(CLOCKROOT_PLACED_DEF): $(CLOCKROOT_RESULTS)/3_place.odb
+	mkdir -p $(dir $@)
+	$(call write_layout_def,$<,$@)
+
+clockroot-signoff-early: $(CLOCKROOT_PLACED_DEF) signoff/mxu-clock-root.offsets.toml $(CLOCKROOT_DESIGN) $(CLOCKROOT_NETLIST)
+	signoff run signoff/mxu-clock-root.toml --early $(CLOCKROOT_PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-early-$(CLOCKROOT_NAME)
+
+clockroot-check-placed-layout: $(CLOCKROOT_RESULTS)/3_place.odb $(CHECK_SETTINGS_FILE)
+	status=0; \
+	$(MAKE) --no-print-directory clockroot-check-floorplan clockroot-check-spares CLOCKROOT_CHECK_DIR=$(CLOCKROOT_CI_DIR) \
+	    CLOCKROOT_LAYOUT_DB=$(CLOCKROOT_RESULTS)/3_place.odb || status=1; \
+	$(MAKE) --no-print-directory $(addprefix clockroot-case-,$(SPARES_CASES) spares_release_1_0 spares_chains_missing \
+	    spares_chains_unparsed) CLOCKROOT_CHECK_DIR=$(CLOCKROOT_CI_DIR) CLOCKROOT_CASE_DIR=$(CLOCKROOT_CI_DIR)/cases \
+	    CLOCKROOT_LAYOUT_DB=$(CLOCKROOT_RESULTS)/3_place.odb || status=1; \
+	exit $$status
+
+# The function checks of release 1.5 for continuous integration.
+clockroot-signoff-function: $(CLOCKROOT_DESIGN)
+	signoff run signoff/mxu-clock-root.toml --only design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/ci-function-$(CLOCKROOT_NAME)

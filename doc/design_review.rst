@@ -573,3 +573,81 @@ covered as listed.
        spares and routes the touched nets with the fill left in place.
      - the ``[frozen]`` check with ``base_layers`` in the sign-off of
        release 1.4.1; the mask list of ``irq-masks``
+
+9 Review of the clock root rework
+=================================
+
+The clock root of release 1.5 (specification, section 17) was reviewed
+before any work on it, against the requirements, the plan, the released RTL
+of the clock root, the mode constraints, the run 16 and run 19 records and
+the kit's Liberty. The cases below were found, and each is covered as
+listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - Scan insertion and stitching take each group's scan enable from pin
+       ``A2`` of the test mux's AO22, and the spare island script does the
+       same. The NAND2 cells have pins A, B and Y, so the look-up finds
+       nothing and the flow stops at the floorplan. The root placement,
+       the held-cell lists of the floorplan and of synthesis, the tree,
+       clock report, hand-off and spare check scripts name the AO22 too,
+       so the new cells could be resized or mapped back to an AO22.
+     - serious
+     - Release 1.5 has its own copies of these scripts, which find a mux's
+       select and output through the ``select`` and ``clk_out`` nets of
+       its module (``flow/clockroot_mux.tcl``) and hold every cell inside
+       it. The earlier scripts stay as they are.
+     - the release 1.5 layout through placement in continuous integration
+       (floorplan, scan and spare checks); the root arcs check on the
+       synthesized and the routed netlist, which fails on the release
+       1.4.1 netlist with its AO22 cells
+   * - K2
+     - Group 3 going from shift to capture: the select switches after tap
+       3 falls, and tap 0 next rises at 4,000 ps, so the low phase is
+       2,000 ps less the tap delay, about 1,130 ps at SS. A limit of 40%
+       of the period on every pulse fails every layout, while the planted
+       fault cuts a high pulse to the same length.
+     - serious
+     - Two limits. A high pulse of a group clock lasts at least 45% of the
+       ``test_clk`` period. A low pulse lasts at least half the period less
+       that group's tap delay at the corner and a margin of 100 ps.
+       ``test_mode`` changes only while every clock is stopped low.
+     - the mode change simulation of the routed release 1.5 netlist at TT,
+       SS and FF (``clockroot-mode-change``), seen to fail at each corner
+       on a retiming flop moved to the rising edge of its tap
+   * - K3
+     - In capture the select of ``u_test_mux_0`` is timed, and tap 0
+       reaches its output NAND through both branches. The timer takes the
+       faster branch early and the slower late, with no common path credit
+       past the branch point.
+     - minor
+     - Capture stops ``test_clk`` at the ``clk1`` input of all four test
+       muxes, group 0 included.
+     - the own report of the early and late delay through each root mux
+       in every mode at SS, TT and FF (``clockroot-root-delays``)
+   * - K4
+     - With the ``clk1`` branch stopped in capture, its NAND output is a
+       data input of the output NAND, and the timer infers a clock gating
+       check there that asks the select to hold still while tap 0 is low,
+       the window in which it switches. The stopped tap is low then, so
+       the hardware is safe.
+     - minor
+     - That check is disabled by name, with its reason, at the output NAND
+       of all four test muxes, since group 0's ``clk1`` branch is stopped
+       too (K3). The gating checks on the first-stage select pins stay.
+     - the sign-off ``exceptions`` and ``slack`` checks of release 1.5 in
+       capture, which time those gating checks; the mode change simulation
+   * - K5
+     - The first area target left 0.3 um2 for the change, while the nine
+       muxes add 1.05 to 1.57 um2.
+     - minor
+     - The target is at most 4,459 um2.
+     - the ``goals`` check of release 1.5

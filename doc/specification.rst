@@ -1142,3 +1142,153 @@ The goals in ``signoff/mxu-irq-mask.toml`` were set before the first
 layout: no cell added, at most 40 nets rerouted (the plan's 28 and the
 neighbours the router may move), setup at SS at least +40 ps and hold at
 least +4 ps in every mode and corner.
+
+17 Release 1.5, the clock root
+==============================
+
+17.1 Purpose
+------------
+
+Every register clock passes two root muxes, the test mux of its group and
+the functional mux. Up to release 1.4.1 each is the kit's AO22x2 with an
+inverted select, whose arcs the Liberty gives once for each state of the
+other inputs. No mode holds those inputs, so the timer keeps several arcs
+for every edge through a mux and takes the fastest for one path and the
+slowest for another. Release 1.5 builds each root mux from cells whose
+every arc from an input to the output is unconditional at SS, TT and FF,
+with the function of release 1.4.1 (drain stall event, MASK_ALL, ID
+0x4D58_0302) and the outline, pins, pin order, macro places and power grid
+of releases 1.0 to 1.4.1, so its abstract replaces theirs unchanged.
+
+17.2 Mux
+--------
+
+The mux module is ``clk_out = NAND(NAND(clk1, select), NAND(clk0,
+select_n))`` with the existing select inverter. Its cells are listed below.
+Every RVT NAND2 from xp33 to x2 has one unconditional arc per input, while
+the AO22x2 has three conditional arcs and a default per input. The first
+stage takes NAND2x1, the smallest drive outside the flow's dont-use list,
+which bars the xp and x1p sizes, and the output stage NAND2x2, the drive of
+the AO22x2 that it replaces. Each clock enters pin A, whose capacitance
+range is the narrower, in the first stage.
+
+==================== =========== ==================================== =========
+Instance             Cell        Inputs                               Area um2
+==================== =========== ==================================== =========
+``u_select_inverter`` INVx1_R     ``select``                           0.044
+``u_clk1_nand``      NAND2x1_R   A ``clk1``, B ``select``             0.087
+``u_clk0_nand``      NAND2x1_R   A ``clk0``, B ``select_n``           0.087
+``u_output_nand``    NAND2x2_R   A ``clk1`` branch, B ``clk0`` branch 0.146
+==================== =========== ==================================== =========
+
+The nine muxes keep their instance names (``u_test_mux_0`` to ``_3``,
+``u_func_mux_0`` to ``_3``, ``u_ctrl_mux``) and add 1.57 um2 to the cell
+area. The mux passes a pulse wherever its select changes while the newly
+selected or the deselected clock is high, as the AO22 did, so each select
+still changes only while both clocks of its mux are low: the retimed scan
+enable of group g changes on the falling edge of tap g, and ``test_mode``
+changes only while every clock is stopped low. Group 0 keeps both test mux
+inputs on tap 0, so that the four group clocks see the same insertion
+delay.
+
+The change is the patch ``eco/clock_root/rtl.patch`` on top of those of
+releases 1.1 and 1.4.1, and touches only the mux module. The layout netlist
+is the release 1.4.1 netlist with each AO22 replaced by the three NAND2
+cells (``scripts/clockroot_netlist.py``), proved equal to the patched RTL.
+The patched RTL synthesized anew gave a layout 49 um2 and 0.29 mW above
+release 1.4 (run 27), from a new optimization of logic that had not
+changed.
+
+17.3 Constraints
+----------------
+
+The constraints of release 1.4 are copied to ``constraints/mxu-clock-root``
+and changed only where they name a mux pin. Capture stops ``test_clk`` at
+the ``clk1`` input of all four test muxes, group 0 included, because tap 0
+would otherwise reach the output NAND of ``u_test_mux_0`` through both
+branches, and the timer would take the faster early and the slower late.
+With ``clk1`` stopped, the branch NAND's output is a data input of the
+output NAND, whose inferred clock gating check would ask the select to hold
+still while tap 0 is low. That check is disabled at the output NAND of the
+four test muxes, since the select changes just after the falling edge of
+the branch's own tap, and the branch output stays high. The gating checks
+on the first-stage select pins stay and are timed.
+
+17.4 Layout
+-----------
+
+Release 1.5 is laid out by a copy of the release 1.4 flow, the variant
+``clockroot`` (``flow/clockroot.mk``), with the same outline, pins, pin
+order, macro places, power grid, spare islands, spare flops and chain
+rules. Every script of the earlier flows that found the root through the
+AO22's instance or pin names has a copy that finds a mux's select and
+output through the nets of its module (``flow/clockroot_mux.tcl``), and
+the floorplan and synthesis hold every cell inside a mux. The copies differ
+from release 1.4 where its layout showed a need, as listed below.
+
+===================================== ==================================================
+Step                                  Change and reason
+===================================== ==================================================
+Tree behind the muxes                 Tree buffers that the tree builder put between
+                                      the cells of a mux are taken out
+Tree balance                          A step is a BUFx4, BUFx6f or BUFx12f, whichever
+                                      leaves the tree nearest the latest
+Ring and macro lead                   The same, against an estimated lead of at most
+                                      45 ps at SS, which the routed wires widened by up
+                                      to 11 ps
+Spare islands                         An island whose vote of the eight nearest
+                                      registers is closer than seven to one moves up to
+                                      2.2 um to a clearer one
+Repair after the tree                 The spare flops are held while it sizes cells
+Input port buffers                    Sized to 14 ps, with HB1xp67 as the smallest step
+Routed repair                         Hold margin 12 ps, retime margin 35 ps, shift at
+                                      FF repaired again last
+===================================== ==================================================
+
+The margins cover the difference between the layout tool's extraction and
+sign-off's, which is largest on the long clock wires of the ring column and
+on paths between two group trees, since those share no clock path below the
+test clock port.
+
+17.5 Targets and checks
+-----------------------
+
+The goals in ``signoff/mxu-clock-root.toml`` were set before the first
+routed layout: setup at SS at least +40 ps in ``func`` and +30 ps in
+``capture``, hold at least +6 ps in every mode and corner, at most 41.92 mW
+in the six-pass window and 9.19 mW in the shift window, and at most 4,459
+um2 of standard cells. The own checks add three items, and carry over
+those of release 1.4 through their copies.
+
+=========================== ========================================================
+Check                       Passes when
+=========================== ========================================================
+Root arcs                   no cell between a clock port and a group clock or
+                            ``ctrl_group_clk`` has a conditional arc from an input
+                            to its output at SS, TT and FF
+Mode change                 a simulation of the routed netlist with its delays at
+                            TT, SS and FF, from reset through shift, capture and
+                            shift three times twice, shows around each change of
+                            ``scan_en`` no high pulse of a group clock or
+                            ``ctrl_group_clk`` under 45% of the ``test_clk``
+                            period and no low pulse under half the period less the
+                            group's tap delay and 100 ps
+Function                    the patched RTL is proved equal to release 1.4.1's, and
+                            the new mux module equals the old one over all eight
+                            input states
+Root mux delays             the early and late delay through each mux at one
+                            corner lie apart by the derates only (0.95 and 1.05),
+                            with 0.5 ps for slew, in every mode
+Hold budget                 at most 150 input port buffers on a hold buffer besides
+                            the spares, at most 64 of them on the ring inputs, and
+                            at most 400 with the hold cells
+=========================== ========================================================
+
+The kit's Liberty gives every input pin a capacitance range (NAND2x2 pin
+B 1.04 to 1.91 fF, BUFx24 1.70 to 2.27 fF), which the timer loads at its
+low end early and its high end late. Every stage's delay and output slew
+therefore differ early and late beyond the derates, whatever the cell, and
+in capture the timed select's slews join the clock's at the first-stage
+outputs. The root mux delay target cannot be met with the kit's Liberty,
+and with it the hold budget, whose port paths share no clock path with
+their reference register. README section 1.7 gives the figures.

@@ -279,7 +279,11 @@ estimate_parasitics -placement
 # register arrivals of all five trees at the slow corner are within half a
 # buffer of the latest. The buffers sit behind the muxes, so the trees stay
 # even in capture, and in shift they keep the drawn stagger. The macro clock
-# buffer stays on the mux output, so the macros keep their lead.
+# buffer stays on the mux output, so the macros keep their lead. Each step is
+# a BUFx4, or the faster BUFx6f or BUFx12f where that leaves the tree nearer
+# the latest, and a step that brings it no nearer is taken back: with BUFx4
+# steps alone the routed trees of release 1.5 stood 21.5 ps apart at SS, over
+# the 15 ps that the clock tree check allows.
 set root_muxes {u_clocks.u_func_mux_0 u_clocks.u_func_mux_1 u_clocks.u_func_mux_2
                 u_clocks.u_func_mux_3 u_clocks.u_ctrl_mux}
 
@@ -383,6 +387,32 @@ foreach mux $root_muxes {
     set mux_box [$mux_inst getBBox]
     $buffer setLocation [$mux_box xMin] [expr {[$mux_box yMax] + round(0.54 * $dbu)}]
     $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set best_master [[$buffer getMaster] getName]
+    set best_mean [mean_arrival [dict get $registers $mux] $slow_scene]
+    foreach master {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
+      $buffer swapMaster [$db findMaster $master]
+      estimate_parasitics -placement
+      set trial_mean [mean_arrival [dict get $registers $mux] $slow_scene]
+      if {abs($latest - $trial_mean) < abs($latest - $best_mean)} {
+        set best_master $master
+        set best_mean $trial_mean
+      }
+    }
+    $buffer swapMaster [$db findMaster $best_master]
+    if {abs($latest - $best_mean) >= $gap} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          $load disconnect
+          $load connect $root
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      estimate_parasitics -placement
+      puts [format "Tree balance %s: no step brings it closer than %.1f ps" $mux $gap]
+      break
+    }
     lappend delay_buffers $buffer
     estimate_parasitics -placement
     dict set means $mux [mean_arrival [dict get $registers $mux] $slow_scene]
@@ -406,10 +436,11 @@ puts "Tree balance: [llength $delay_buffers] delay buffers behind the root muxes
 # beside the mux, one in the middle of the gates and one beside each run of
 # gates. Every tree then takes common delay buffers behind its mux, ahead of
 # all loads but the macro and ring root buffers, until the ring registers
-# lead the mean by 25 ps at the fast corner, or until one more buffer (about
-# 30 ps at SS) would take their lead at the slow corner past 50 ps. The
-# routed wires widened that lead by up to 8 ps, and the clocks check allows
-# 62.5 ps. The macros gain the same lead. What the ring ports still miss in
+# lead the mean by 25 ps at the fast corner, or until one more step would
+# take their lead at the slow corner past 45 ps, as placement estimates it.
+# In release 1.5 the routed wires widened that lead by up to 11 ps, and the
+# clock tree check allows 57.5 ps, inside the 62.5 ps of the clocks check.
+# The macros gain the same lead. What the ring ports still miss in
 # capture is covered by their port buffers after routing. The ring
 # registers feed only the far ring stage, whose paths have the cycle in
 # hand. The load stream entries stay on the tree: clocked 40 ps early, they
@@ -417,7 +448,7 @@ puts "Tree balance: [llength $delay_buffers] delay buffers behind the root muxes
 # scan chains, over twice the cells that their inputs take.
 set ring_gate_pattern {u_ring_in.data_group*.u_clock_gate.u_icg}
 set ring_target -25.0
-set ring_limit  -50.0
+set ring_limit  -45.0
 
 proc remove_idle_buffers {block net} {
   while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
@@ -553,24 +584,32 @@ foreach mux {u_clocks.u_func_mux_0 u_clocks.u_func_mux_1 u_clocks.u_func_mux_2 u
   lappend core_registers {*}[dict get $registers $mux]
 }
 
-# Lead of the ring registers, and common delay behind the muxes. A delay
-# buffer takes about 30 ps at the slow corner.
-set common_step 30.0
-for {set count 0} {$count < 4} {incr count} {
+# Lead of the ring registers, and common delay behind the muxes. A full
+# step of one BUFx4 takes about 30 ps at the slow corner, which left the
+# ring registers 26 to 37 ps ahead there, well inside the window, while the
+# derates and pin capacitance ranges of the long clock path took back their
+# lead at the fast corner. A step that would pass the limit therefore tries
+# the faster BUFx6f and BUFx12f in its place, and is taken back only when
+# even the fastest passes it.
+set step_masters {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+proc ring_offsets {ring_registers core_registers scenes} {
   estimate_parasitics -placement
   set offsets {}
-  foreach scene [list $slow_scene $fast_scene] {
+  foreach scene $scenes {
     lappend offsets [expr {[mean_arrival $ring_registers $scene] - [mean_arrival $core_registers $scene]}]
   }
-  lassign $offsets slow fast
+  return $offsets
+}
+
+for {set count 0} {$count < 4} {incr count} {
+  lassign [ring_offsets $ring_registers $core_registers [list $slow_scene $fast_scene]] slow fast
   puts [format "Ring clock: %d gates, %d registers, %.1f ps from the mean at the slow corner, %.1f at the fast one, after %d common delay buffers" \
     [llength $ring_gates] [llength $ring_registers] $slow $fast $count]
   if {$fast <= $ring_target} {
     break
   }
-  if {$slow - $common_step < $ring_limit} {
-    break
-  }
+  set step_buffers {}
   foreach mux $root_muxes {
     set mux_inst [root_cell $block $mux]
     set root [root_net $block $mux]
@@ -595,8 +634,49 @@ for {set count 0} {$count < 4} {incr count} {
     $buffer setLocation [$box xMin] [expr {[$box yMax] + round(0.54 * $dbu)}]
     $buffer setPlacementStatus PLACED
     $buffer setDoNotTouch 1
+    lappend step_buffers $buffer
   }
   detailed_placement
+
+  set fits 0
+  foreach master $step_masters {
+    foreach buffer $step_buffers {
+      if {[[$buffer getMaster] getName] ne $master} {
+        $buffer setDoNotTouch 0
+        $buffer swapMaster [$db findMaster $master]
+        $buffer setDoNotTouch 1
+      }
+    }
+    lassign [ring_offsets $ring_registers $core_registers [list $slow_scene $fast_scene]] step_slow step_fast
+    puts [format "Ring clock: common delay step %d on %s, %.1f ps at the slow corner, %.1f at the fast one" \
+      $count $master $step_slow $step_fast]
+    if {$step_slow >= $ring_limit} {
+      set fits 1
+      break
+    }
+  }
+  if {!$fits} {
+    foreach buffer $step_buffers {
+      set in_net [[$buffer findITerm A] getNet]
+      set out_net [[$buffer findITerm Y] getNet]
+      foreach load [$out_net getITerms] {
+        set load_inst [$load getInst]
+        if {$load_inst ne $buffer && [$load isInputSignal]} {
+          set dont_touch [$load_inst isDoNotTouch]
+          $load_inst setDoNotTouch 0
+          $load disconnect
+          $load connect $in_net
+          $load_inst setDoNotTouch $dont_touch
+        }
+      }
+      $buffer setDoNotTouch 0
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $out_net
+    }
+    detailed_placement
+    puts "Ring clock: common delay step $count taken back"
+    break
+  }
 }
 
 detailed_placement
@@ -617,7 +697,22 @@ report_clock_latency -digits 1
 # never of the sign-off constraints, and the later flow stages keep it.
 set_false_path -hold -from [all_inputs]
 
+# The spare flops keep the master of their island's cell table, so the
+# repair buffers their nets rather than sizing them. They are free again
+# afterwards, as the spare cell rules ask of a flop in a chain.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_[a-z]+[0-9]+_flop[01]$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend spare_flops $inst
+  }
+}
+
 repair_timing_helper
+
+foreach flop $spare_flops {
+  $flop setDoNotTouch 0
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

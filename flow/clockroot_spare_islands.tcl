@@ -350,6 +350,50 @@ proc nearest_root {x y} {
   return $best
 }
 
+# Where the groups meet, the vote of the eight nearest registers turns
+# within a micron, and the legalizer moves registers by about that much, so
+# a close vote at global placement can differ from that of the final
+# layout. An island whose vote is closer than seven of eight moves to the
+# free place within 2.2 um and two rows that has the clearest vote, the
+# nearest on a tie.
+proc root_votes {x y} {
+  global registers
+  set ranked {}
+  foreach register $registers {
+    lassign $register rx ry root
+    lappend ranked [list [expr {hypot($rx - $x, $ry - $y)}] $root]
+  }
+  set votes [dict create]
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 7] {
+    dict incr votes [lindex $entry 1]
+  }
+  return [tcl::mathfunc::max {*}[dict values $votes]]
+}
+
+proc decided_place {x y} {
+  global row_height
+  set best [list $x $y]
+  set best_key [list [root_votes $x $y] 0.0]
+  if {[lindex $best_key 0] < 7} {
+    foreach dy [list 0 [expr {-2 * $row_height}] [expr {2 * $row_height}]] {
+      foreach dx {0 -0.54 0.54 -1.08 1.08 -1.62 1.62 -2.16 2.16} {
+        if {![free_site [expr {$x + $dx}] [expr {$y + $dy}]]} {
+          continue
+        }
+        set count [root_votes [expr {$x + $dx}] [expr {$y + $dy}]]
+        set distance [expr {hypot($dx, $dy)}]
+        if {$count > [lindex $best_key 0]
+            || ($count == [lindex $best_key 0] && $distance < [lindex $best_key 1])} {
+          set best [list [expr {$x + $dx}] [expr {$y + $dy}]]
+          set best_key [list $count $distance]
+        }
+      }
+    }
+  }
+  lassign $best x y
+  return [list $x $y [nearest_root $x $y]]
+}
+
 proc make_island {zone index x y clock group_name} {
   global island_cells hold_cell high_inputs enable_of_group group_of_root island_width row_height
   set block [ord::get_db_block]
@@ -429,7 +473,11 @@ foreach place $places {
   lassign $place zone x y
   set index [dict get $counter $zone]
   dict incr counter $zone
-  set clock [expr {$zone eq "c" ? $ctrl_root : [nearest_root $x $y]}]
+  if {$zone eq "c"} {
+    set clock $ctrl_root
+  } else {
+    lassign [decided_place $x $y] x y clock
+  }
   set area [make_island $zone $index $x $y $clock ""]
   set total_area [expr {$total_area + $area}]
   lappend report [format "%-4s %7.2f %6.2f %s" $zone$index $x $y [$clock getName]]

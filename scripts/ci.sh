@@ -5,7 +5,7 @@
 # =============================================================================
 
 # Each step is a make target. After the sources and the release 1.0
-# placement, which the later steps share, three groups run side by side,
+# placement, which the later steps share, four groups run side by side,
 # each step after the other within its group. Every step runs even after a
 # failure, so one run shows all that is broken, and the tally line closes
 # the output.
@@ -14,8 +14,8 @@ tally=$(mktemp)
 logs=$(mktemp -d)
 trap 'rm -rf "${tally}" "${logs}"' EXIT
 
-# Sign-off runs of the three groups share the machine.
-export SIGNOFF_JOBS=${SIGNOFF_JOBS:-5}
+# Sign-off runs of the four groups share the machine.
+export SIGNOFF_JOBS=${SIGNOFF_JOBS:-4}
 
 run_step() {
   local name=$1
@@ -37,7 +37,7 @@ run_step() {
 
 # The patched sources and netlists, the release 1.0 placement, whose pins
 # releases 1.3 and 1.4 take, and the flow settings of the own checks.
-run_step sources               make synth eco-sources eco-synth irq-sources
+run_step sources               make synth eco-sources eco-synth irq-sources clockroot-sources clockroot-netlist
 run_step place                 make place build/checks/flow_settings.sh
 
 # -----------------------------------------------------------------------------
@@ -78,14 +78,32 @@ layout_steps() {
   run_step spares-floorplan    make spares-check-floorplan
 }
 
+# Release 1.5: the bench on the patched RTL, the root arcs check on the
+# synthesized and the layout netlist, the function proof and the mux
+# comparison with their bad inputs, and the layout through placement with
+# the constraint, macro and supply check, the early sign-off, and the
+# floorplan, scan and spare checks of its own copies.
+clockroot_steps() {
+  run_step clockroot-sim       make clockroot-sim
+  run_step clockroot-arcs      make clockroot-root-arcs clockroot-root-arcs-case
+  run_step clockroot-arcs-layout make clockroot-root-arcs ROOT_ARCS_NETLIST=build/eco/clockroot/netlist/mxu.v
+  run_step clockroot-function  make clockroot-function clockroot-function-case
+  run_step clockroot-place     make clockroot-place
+  run_step clockroot-placed    make clockroot-check-placed
+  run_step clockroot-early     make clockroot-signoff-early
+  run_step clockroot-floorplan make clockroot-check-placed-layout
+}
+
 function_steps > "${logs}/function.log" 2>&1 &
 first=$!
 irq_grade_steps > "${logs}/irq_grade.log" 2>&1 &
 second=$!
 layout_steps > "${logs}/layout.log" 2>&1 &
 third=$!
-wait "${first}" "${second}" "${third}"
-cat "${logs}/function.log" "${logs}/irq_grade.log" "${logs}/layout.log"
+clockroot_steps > "${logs}/clockroot.log" 2>&1 &
+fourth=$!
+wait "${first}" "${second}" "${third}" "${fourth}"
+cat "${logs}/function.log" "${logs}/irq_grade.log" "${logs}/layout.log" "${logs}/clockroot.log"
 
 # -----------------------------------------------------------------------------
 # Tally

@@ -12,7 +12,7 @@ flow_results = "build/clockroot/flow/results/asap7/mxu/clockroot"
 start_results = "build/flow/results/asap7/mxu/drain_stall"
 
 [files]
-synth = "build/eco/clockroot/synth/mxu.v"
+synth = "build/eco/clockroot/netlist/mxu.v"
 def   = "$flow_results/6_final.def"
 gds   = "$flow_results/6_final.gds"
 
