@@ -258,8 +258,9 @@ signoff/mxu.offsets.toml: $(FLOW_RESULTS)/3_place.odb scripts/scan_offsets.py
 # SIGNOFF_RECORD=1 writes the figures of the first run to runs/signoff.csv,
 # SIGNOFF_RECORD_RECOVERY=1 those of release 1.2 alone and
 # SIGNOFF_RECORD_GRADE=1 those of the 900 MHz grade alone, so that the other
-# releases are held to their recorded figures. Releases 1.4 and 1.4.1 record
-# theirs unless SIGNOFF_RECORD_SPARES or SIGNOFF_RECORD_IRQ is set empty.
+# releases are held to their recorded figures. Releases 1.4, 1.4.1 and 1.5
+# record theirs unless SIGNOFF_RECORD_SPARES, SIGNOFF_RECORD_IRQ or
+# SIGNOFF_RECORD_CLOCKROOT is set empty.
 SIGNOFF_RECORD     ?=
 SIGNOFF_RECORD_RECOVERY ?=
 
@@ -271,6 +272,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-grade || status=1; \
 	$(MAKE) --no-print-directory signoff-spares || status=1; \
 	$(MAKE) --no-print-directory signoff-irq || status=1; \
+	$(MAKE) --no-print-directory signoff-clockroot || status=1; \
 	exit $$status
 
 signoff-base: $(FLOW_RESULTS)/6_final.gds signoff/mxu.sources.toml signoff/mxu.offsets.toml
@@ -2888,3 +2890,52 @@ clockroot-check-placed-layout: $(CLOCKROOT_RESULTS)/3_place.odb $(CHECK_SETTINGS
 clockroot-signoff-function: $(CLOCKROOT_DESIGN)
 	signoff run signoff/mxu-clock-root.toml --only design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	    --out $(BUILD)/signoff/ci-function-$(CLOCKROOT_NAME)
+
+# -----------------------------------------------------------------------------
+# Release 1.5 sign-off and views
+# -----------------------------------------------------------------------------
+
+# The release 1.5 layout goes through the sign-off run of each workload and
+# the own checks, against its own configuration, whose frozen check compares
+# it with the routed release 1.1 layout.
+CLOCKROOT_SIGNOFF  := $(BUILD)/signoff/mxu-clock-root
+SIGNOFF_RECORD_CLOCKROOT ?= 1
+
+.PHONY: signoff-clockroot clockroot-signoff clockroot-handoff clockroot-picture
+
+signoff-clockroot: $(CLOCKROOT_LAYOUT_FILES)
+	status=0; \
+	signoff run signoff/mxu-clock-root.toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD_CLOCKROOT),--record) \
+	    --out $(CLOCKROOT_SIGNOFF) || status=1; \
+	signoff run signoff/mxu-clock-root-shift.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(CLOCKROOT_SIGNOFF)-shift || status=1; \
+	$(MAKE) --no-print-directory clockroot-checks || status=1; \
+	exit $$status
+
+# Release 1.5 alone, for its closure runs from a clean checkout.
+clockroot-signoff: signoff-clockroot
+
+# Views of release 1.5 from its own constraints, whose abstract must equal
+# that of release 1.0, and the list of its spare cells.
+CLOCKROOT_HANDOFF_DIR := $(BUILD)/handoff-$(CLOCKROOT_NAME)
+
+clockroot-handoff: $(CLOCKROOT_LAYOUT_FILES) $(FLOW_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory $(HANDOFF_DIR)/mxu.lef
+	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(CLOCKROOT_RESULTS) HANDOFF_DIR=$(CLOCKROOT_HANDOFF_DIR) \
+	    HANDOFF_CONSTRAINTS=$(CLOCKROOT_CONSTRAINTS) \
+	    IR_DIR_func=$(CLOCKROOT_SIGNOFF)/ir IR_DIR_shift=$(CLOCKROOT_SIGNOFF)-shift/ir IR_START_DEF=$(ECO_RESULTS)/6_final.def
+	python3 -B scripts/compare_lef.py $(HANDOFF_DIR)/mxu.lef $(CLOCKROOT_HANDOFF_DIR)/mxu.lef --macro $(TOP) \
+	    | tee $(CLOCKROOT_HANDOFF_DIR)/lef_compare.log
+	$(call expect_failure,sed -f tests/cases/handoff_lef_pin.sed $(CLOCKROOT_HANDOFF_DIR)/mxu.lef \
+	    | python3 -B scripts/compare_lef.py $(HANDOFF_DIR)/mxu.lef /dev/stdin --macro $(TOP),$(CLOCKROOT_HANDOFF_DIR)/lef_pin_case.log,^FAIL pin core_clk)
+	$(MAKE) --no-print-directory clockroot-spare-list CLOCKROOT_LIST_FILE=$(CLOCKROOT_HANDOFF_DIR)/mxu_spare_cells.csv
+
+# Picture of the routed release 1.5 layout with its spare islands boxed.
+CLOCKROOT_PICTURE  := $(CLOCKROOT_BACKEND)/layout_clockroot.png
+
+clockroot-picture: $(CLOCKROOT_PICTURE)
+
+$(CLOCKROOT_PICTURE): $(CLOCKROOT_RESULTS)/6_final.gds scripts/picture_spares.py
+	$(MAKE) --no-print-directory clockroot-spare-list CLOCKROOT_LIST_FILE=$(CLOCKROOT_BACKEND)/spare_cells.csv
+	$(PYTHON_EXE) -B scripts/picture_spares.py --gds $(CLOCKROOT_RESULTS)/6_final.gds --def $(CLOCKROOT_RESULTS)/6_final.def \
+	    --list $(CLOCKROOT_BACKEND)/spare_cells.csv --lyp $(PICTURE_PLATFORM)/KLayout/asap7.lyp \
+	    --macro-lef $(foreach macro,$(MACROS),$(PICTURE_PLATFORM)/lef/$(macro).lef) --output $@
