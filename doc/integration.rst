@@ -38,9 +38,10 @@ eco-handoff``, and those of release 1.2 into ``build/handoff-recovery`` by
 ``make recovery-handoff``. The views of the 900 MHz grade (release 1.3) are
 written into ``build/handoff-grade900`` by ``make grade-handoff``, those of
 release 1.4 (spare cells) into ``build/handoff-spares`` by ``make
-spares-handoff`` and those of release 1.4.1 (its metal revision) into
-``build/handoff-irq_mask`` by ``make irq-handoff``. None of them is kept in
-the repository. The files of each release are listed below.
+spares-handoff``, those of release 1.4.1 (its metal revision) into
+``build/handoff-irq_mask`` by ``make irq-handoff`` and those of release 1.5
+(the clock root) into ``build/handoff-clockroot`` by ``make
+clockroot-handoff``. None of them is kept in the repository. The files of each release are listed below.
 
 ============================== ===================================================================
 File                           Content
@@ -130,6 +131,18 @@ View                                Release 1.4                   Release 1.4.1
 ``mxu_spare_cells.csv``             every spare free              the ten spares in use marked
 =================================== ============================= ==================================
 
+Release 1.5 has the function of release 1.4.1 in a layout of its own, whose
+root muxes are built from NAND2 cells (specification, section 17). Its
+views belong to its layout alone: the abstract equals release 1.0's, the
+GDS, netlist, parasitics and models are its own, the constraints come from
+``constraints/mxu-clock-root``, and the spare cell list names 744 spares,
+all free, with 16 spare port buffers, since ``s_axil_wdata[31]`` and
+``s_axil_wstrb[3]`` are read. A chip that carries the function of release
+1.4.1 takes release 1.4.1 while release 1.5 is not signed off (README,
+section 5), and release 1.5 once its open items are closed. The two have
+the same ports, register map, ID and timing budgets at the block boundary,
+so the choice changes no chip-level constraint.
+
 2.2 Rebuilding
 --------------
 
@@ -154,6 +167,8 @@ Target           Result
 ``handoff``      and its read-back
 ``irq-handoff``  The same for release 1.4.1 in ``build/handoff-irq_mask``, with its spare cell
                  list
+``clockroot-``   The same for release 1.5 in ``build/handoff-clockroot``, from its own
+``handoff``      constraints, with its spare cell list
 ================ =================================================================================
 
 The views follow the layout by a hash of its files, and the drop maps come
