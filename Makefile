@@ -2624,8 +2624,8 @@ clockroot-spare-list: $(CHECK_SETTINGS_FILE)
 # fail on the routed release 1.4 layout.
 CLOCKROOT_HOLD_BUDGET := --max-port-buffers 150 --max-ring 64 --max-total 400
 
-clockroot-hold-cells: $(CHECK_SETTINGS_FILE)
-	mkdir -p $(CLOCKROOT_CHECK_DIR)/cases
+clockroot-hold-cells: $(CHECK_SETTINGS_FILE) $(SPARES_RESULTS)/6_final.def
+	mkdir -p $(CLOCKROOT_CHECK_DIR)/cases/release_1_4
 	status=0; \
 	$(HOLD_CELL_COUNT) --netlist $(CLOCKROOT_RESULTS)/6_final.v > $(CLOCKROOT_CHECK_DIR)/hold_cells.txt || status=1; \
 	cat $(CLOCKROOT_CHECK_DIR)/hold_cells.txt; \
@@ -2635,7 +2635,11 @@ clockroot-hold-cells: $(CHECK_SETTINGS_FILE)
 	cat $(CLOCKROOT_CHECK_DIR)/port_hold_buffers.txt; \
 	python3 -B scripts/hold_budget.py --table $(CLOCKROOT_CHECK_DIR)/port_hold_buffers.txt \
 	    --netlist $(CLOCKROOT_RESULTS)/6_final.v $(CLOCKROOT_HOLD_BUDGET) || status=1; \
-	$(call expect_failure,python3 -B scripts/hold_budget.py --table $(BUILD)/checks-spares/port_hold_buffers.txt \
+	$(HOLD_CELL_COUNT) --netlist $(SPARES_RESULTS)/6_final.v > $(CLOCKROOT_CHECK_DIR)/cases/release_1_4/hold_cells.txt || status=1; \
+	. $(CHECK_SETTINGS_FILE) && python3 -B scripts/port_hold_buffers.py --netlist $(SPARES_RESULTS)/6_final.v \
+	    --lef $$SC_LEF $$ADDITIONAL_LEFS --hold-table $(CLOCKROOT_CHECK_DIR)/cases/release_1_4/hold_cells.txt \
+	    > $(CLOCKROOT_CHECK_DIR)/cases/release_1_4/port_hold_buffers.txt || status=1; \
+	$(call expect_failure,python3 -B scripts/hold_budget.py --table $(CLOCKROOT_CHECK_DIR)/cases/release_1_4/port_hold_buffers.txt \
 	    --netlist $(SPARES_RESULTS)/6_final.v $(CLOCKROOT_HOLD_BUDGET),$(CLOCKROOT_CHECK_DIR)/cases/hold_budget_release_1_4.log,^FAIL budget port buffers) \
 	    || status=1; \
 	exit $$status
@@ -2848,7 +2852,7 @@ clockroot-root-delays: $(CHECK_SETTINGS_FILE)
 
 # Release 1.4 after its clock tree, whose AO22 muxes keep several arcs for
 # every edge, must fail in capture at SS.
-clockroot-root-delays-case: $(CHECK_SETTINGS_FILE)
+clockroot-root-delays-case: $(CHECK_SETTINGS_FILE) $(SPARES_RESULTS)/4_cts.odb
 	mkdir -p $(ROOT_DELAY_DIR)/cases
 	$(call expect_failure,$(call root_delay_command,$(SPARES_RESULTS)/4_cts.odb,,constraints/mxu_capture.sdc,SS),$(ROOT_DELAY_DIR)/cases/release_1_4_capture_SS.log,^FAIL u_test_mux_0 +capture SS: test_clk rise spread)
 
