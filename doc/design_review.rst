@@ -632,7 +632,9 @@ listed.
      - Capture stops ``test_clk`` at the ``clk1`` input of all four test
        muxes, group 0 included.
      - the own report of the early and late delay through each root mux
-       in every mode at SS, TT and FF (``clockroot-root-delays``)
+       in every mode at SS, TT and FF (``clockroot-root-delays``), in which
+       ``u_test_mux_0`` is no wider than muxes 1 to 3 in capture; the check
+       itself fails on the kit's capacitance ranges (README, section 5)
    * - K4
      - With the ``clk1`` branch stopped in capture, its NAND output is a
        data input of the output NAND, and the timer infers a clock gating

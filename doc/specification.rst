@@ -1240,8 +1240,8 @@ Spare islands                         An island whose vote of the eight nearest
                                       registers is closer than seven to one moves up to
                                       2.2 um to a clearer one
 Repair after the tree                 The spare flops are held while it sizes cells
-Input port buffers                    Sized to 14 ps, with HB1xp67 as the smallest step
-Routed repair                         Hold margin 12 ps, retime margin 35 ps, shift at
+Input port buffers                    Sized to 16 ps, with HB1xp67 as the smallest step
+Routed repair                         Hold margin 14 ps, retime margin 35 ps, shift at
                                       FF repaired again last
 ===================================== ==================================================
 

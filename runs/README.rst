@@ -20,8 +20,10 @@ runs 20 to 22 release 1.3, the 900 MHz grade, run 23 release 1.4, the
 spare cells, and runs 24 and 25 release 1.4.1, its metal revision, with
 both releases signed off alone from a clean checkout in run 25. Run 26
 rebuilt and signed off all six configurations in one clean ``make
-signoff``. Setup slack of
-the grade is at its period of 1.111 ns.
+signoff``. Runs 27 to 29 are release 1.5, the clock root of NAND2 cells:
+its plan trial and first layout, the closure attempts, and its sign-off
+alone from a clean checkout. Setup slack of the grade is at its period of
+1.111 ns.
 Setup slack is at SS with 5% OCV and the functional uncertainty, hold is the
 worst of the SS and FF corners. "Flow" figures come from the layout flow's
 own timer with both corners loaded, "sign-off" figures from the sign-off
@@ -291,3 +293,33 @@ command on the extracted layout. Cell area counts standard cells only.
      - 0
      - 4,630.3 (1.0), 4,644.6 (1.1), 4,374.9 (1.2), 4,450.8 (1.3), 4,456.7 (1.4, 1.4.1)
      - `r26_six_configurations.rst`
+   * - 27
+     - release 1.5: plan trial after the tree; first layout of the synthesized patched RTL
+     - whole sign-off
+     - +78.0, func SS; +17.4, capture SS
+     - 0
+     - -0.7 (capture FF)
+     - 0
+     - 0
+     - 4,505.6
+     - `r27_clock_root_plan.rst`
+   * - 28
+     - release 1.5: release 1.4.1 netlist with the muxes replaced; lead, balance and margins (28b to 28i)
+     - sign-off timing and power of each; one whole sign-off (28b)
+     - +51.0, func SS; +46.0, capture SS (28i)
+     - 0
+     - +6.7 (28i, capture FF)
+     - 0
+     - 0
+     - 4,493.4 (28i)
+     - `r28_clock_root_closure.rst`
+   * - 29
+     - release 1.5 alone, clean checkout of ``cdc5fc8``
+     - ``make clockroot-signoff``, recorded (SIGNOFF OPEN: cell area); views; whole shift run; release run
+     - +51.0, func SS; +46.0, capture SS
+     - 0
+     - +6.7 (capture FF)
+     - 0
+     - 0
+     - 4,493.4 (goal 4,459, open)
+     - `r29_clock_root_signoff.rst`
