@@ -98,4 +98,11 @@ and read back, the abstract equals release 1.0's (``LEF COMPARE PASS``),
 the model check lies within 1.45 ps of flat timing in every mode and
 corner, and the spare cell list (744 cells) read back. A whole run of
 ``mxu-clock-root-shift`` with ``--record`` and a release run of
-``mxu-clock-root`` followed; section 6 of the README gives their verdicts.
+``mxu-clock-root`` followed::
+
+  SIGNOFF PASS mxu-clock-root-shift: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF FAIL mxu-clock-root: 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+
+The release run fails on the open cell area goal, since the release bars
+let nothing stand open; its record check held the other figures to this
+run. Not run: the clean ``make signoff`` of all seven configurations.
