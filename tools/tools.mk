@@ -107,6 +107,19 @@ define write_layout_netlist
 	$(LAYPNR) -exit -no_init -threads $(THREADS) $(2).tcl > $(2).log 2>&1 || (tail -5 $(2).log; false)
 endef
 
+# Parasitics of a saved stage from the extractor that sign-off uses: $(1)
+# database, $(2) SPEF, with TECH_LEF, SC_LEF, ADDITIONAL_LEFS, SET_RC_TCL and
+# RCX_RULES in the environment. laypnr's extractor and OpenROAD's, which
+# sign-off uses, differ by several percent in a net's capacitance, in
+# either direction, and OpenROAD can't read laypnr's database, so the stage
+# goes over as DEF and flow/handoff_extract.tcl extracts it in OpenROAD.
+# One shell line, for the loops of the repair steps.
+layout_extract      = printf '%s\n' "read_db $(1)" "write_def $(2).def" > $(2).def.tcl && \
+                        $(LAYPNR) -exit -no_init -threads $(THREADS) $(2).def.tcl > $(2).def.log 2>&1 && \
+                        HANDOFF_DEF=$(2).def HANDOFF_SPEF=$(2) \
+                        openroad -no_splash -no_init -exit -threads $(THREADS) $(CURDIR)/flow/handoff_extract.tcl \
+                        > $(2).log 2>&1 || (tail -20 $(2).def.log $(2).log; false)
+
 # DEF of a saved stage, for checks that read DEF: $(1) database, $(2) DEF.
 define write_layout_def
 	printf '%s\n' "read_db $(1)" "write_def $(2)" > $(2).tcl
