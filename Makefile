@@ -2459,33 +2459,39 @@ $(CLOCKROOT_RESULTS)/5_2_route.odb: $(CLOCKROOT_RESULTS)/5_1_grt.odb
 # matching of the unread control inputs' buffers, the design rule repair
 # in capture and the timing repair of each mode at each corner, as in
 # release 1.4, with the release 1.5 constraints. The hold margin is the
-# release's hold goal (6 ps) and 8 ps for the difference between the
-# layout tool's extraction and sign-off's: on paths between two group trees,
-# which share no clock path below the test clock port, sign-off saw up to
-# 6.9 ps less hold slack at FF than the layout tool (run 28). The port
-# buffers take 16 ps for the same reason on the ring column's long clock
-# wires (flow/clockroot_port_hold.tcl). The capture repair moved cells on
-# shift paths, so shift at FF is repaired again last.
+# release's hold goal (6 ps), 1 ps for the changes of the later steps and
+# 3 ps for sign-off's timer, which gives the output of each functional mux's
+# first NAND the late transition of its test_mode input as well as that of
+# its clock, up to 3.6 ps later at FF on a capture clock than the layout
+# tool (run 31). Each step times the database on parasitics that the
+# sign-off extractor drew from it (layout_extract): with the layout tool's
+# own extraction, sign-off saw up to 7.5 ps less hold slack at FF than the
+# repair, which then needed margins of 14 ps and 16 ps (runs 28 and 31).
+# The capture repair moved cells on shift paths, so shift at FF is
+# repaired again last.
 CLOCKROOT_ECO_DIR  := $(CLOCKROOT_BACKEND)/eco
 CLOCKROOT_ECO_STEPS := $(ECO_STEPS) shift:FAST
+CLOCKROOT_ECO_SETTINGS := $(ECO_SETTINGS) TECH_LEF SC_LEF ADDITIONAL_LEFS SET_RC_TCL
 CLOCKROOT_ECO_ENV   = . $(CLOCKROOT_ECO_DIR)/settings.sh && \
                       ECO_FILL_CELLS="$$FILL_CELLS" ECO_DONT_USE="$$DONT_USE_CELLS" \
-                      ECO_REPORTS=$(CLOCKROOT_ECO_DIR) ECO_HOLD_MARGIN=14 ECO_PORT_HOLD_MARGIN=16 \
+                      ECO_REPORTS=$(CLOCKROOT_ECO_DIR) ECO_HOLD_MARGIN=10 ECO_PORT_HOLD_MARGIN=10 \
                       MXU_FLOW=$(CURDIR)/flow MXU_CONSTRAINTS=$(CURDIR)/$(CLOCKROOT_CONSTRAINTS) \
                       PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 
 clockroot-route: $(CLOCKROOT_RESULTS)/5_route.odb
 
-$(CLOCKROOT_RESULTS)/5_route.odb: $(CLOCKROOT_RESULTS)/5_2_route.odb flow/clockroot_eco.tcl flow/eco_route.tcl flow/clockroot_port_hold.tcl \
+$(CLOCKROOT_RESULTS)/5_route.odb: $(CLOCKROOT_RESULTS)/5_2_route.odb flow/clockroot_eco.tcl flow/eco_route.tcl flow/clockroot_port_hold.tcl flow/handoff_extract.tcl \
         flow/spares_port_route.tcl flow/spare_ports.tcl flow/grade_eco_design.tcl $(wildcard $(CLOCKROOT_CONSTRAINTS)/*.sdc)
 	$(call clockroot_step,do-5_3_fillcell do-5_route.sdc)
 	mkdir -p $(CLOCKROOT_ECO_DIR)
-	$(call clockroot_step,$(addprefix print-,$(ECO_SETTINGS))) \
+	$(call clockroot_step,$(addprefix print-,$(CLOCKROOT_ECO_SETTINGS))) \
 	    | sed -n "s/^\([A-Z0-9_]*\): \(.*\)$$/export \1='\2'/p" > $(CLOCKROOT_ECO_DIR)/settings.sh
 	cp $(CLOCKROOT_RESULTS)/5_3_fillcell.odb $(CLOCKROOT_ECO_DIR)/eco.odb
 	for step in $(RECOVERY_PORT_STEPS); do \
 	  mode=$${step%:*}; corner=$${step#*:}; name=ports_$${mode}_$$corner; \
+	  . $(CLOCKROOT_ECO_DIR)/settings.sh && $(call layout_extract,$(CLOCKROOT_ECO_DIR)/eco.odb,$(CLOCKROOT_ECO_DIR)/$$name.spef) || exit 1; \
 	  $(CLOCKROOT_ECO_ENV) ECO_LIBS="$$(eval echo \$$$${corner}_LIB_FILES)" ECO_MODE=$$mode ECO_CORNER=$$corner \
+	  ECO_SPEF=$(CLOCKROOT_ECO_DIR)/$$name.spef \
 	  ECO_INPUT=$(CLOCKROOT_ECO_DIR)/eco.odb ECO_OUTPUT=$(CLOCKROOT_ECO_DIR)/eco_placed.odb \
 	      $(call layout_script,flow/clockroot_port_hold.tcl,$(CLOCKROOT_ECO_DIR)/$$name.log) || exit 1; \
 	  $(CLOCKROOT_ECO_ENV) ECO_LIBS="$$SLOW_LIB_FILES" ECO_INPUT=$(CLOCKROOT_ECO_DIR)/eco_placed.odb ECO_OUTPUT=$(CLOCKROOT_ECO_DIR)/eco.odb \
@@ -2510,7 +2516,9 @@ $(CLOCKROOT_RESULTS)/5_route.odb: $(CLOCKROOT_RESULTS)/5_2_route.odb flow/clockr
 	done
 	index=0; for step in $(CLOCKROOT_ECO_STEPS); do \
 	  index=$$((index + 1)); mode=$${step%:*}; corner=$${step#*:}; name=$${index}_$${mode}_$$corner; \
+	  . $(CLOCKROOT_ECO_DIR)/settings.sh && $(call layout_extract,$(CLOCKROOT_ECO_DIR)/eco.odb,$(CLOCKROOT_ECO_DIR)/$$name.spef) || exit 1; \
 	  $(CLOCKROOT_ECO_ENV) ECO_LIBS="$$(eval echo \$$$${corner}_LIB_FILES)" ECO_MODE=$$mode ECO_CORNER=$$corner \
+	  ECO_SPEF=$(CLOCKROOT_ECO_DIR)/$$name.spef \
 	  ECO_INPUT=$(CLOCKROOT_ECO_DIR)/eco.odb ECO_OUTPUT=$(CLOCKROOT_ECO_DIR)/eco_placed.odb \
 	      $(call layout_script,flow/clockroot_eco.tcl,$(CLOCKROOT_ECO_DIR)/$$name.log) || exit 1; \
 	  cp $(CLOCKROOT_ECO_DIR)/eco_placed.odb $(CLOCKROOT_ECO_DIR)/$${name}_placed.odb; \

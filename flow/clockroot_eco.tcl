@@ -26,12 +26,11 @@ read_db $::env(ECO_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(ECO_DONT_USE)
 
-# The extracted parasitics reach the timer only through a SPEF file.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(ECO_REPORTS)/${mode}_$corner.spef
-write_spef $spef
-read_spef $spef
+# The parasitics of this database come from the extractor that sign-off
+# uses, run on its DEF before this session. This tool's own extraction
+# differed from it by up to 7.5 ps of hold slack at FF on paths between
+# two group trees and on the ring inputs (runs 28 and 31).
+read_spef $::env(ECO_SPEF)
 
 read_sdc $::env(MXU_CONSTRAINTS)/mxu_$mode.sdc
 set_propagated_clock [all_clocks]
@@ -88,8 +87,9 @@ foreach inst [$block getInsts] {
 }
 
 # Every end under the hold margin is repaired up to it, and no end above
-# it is padded. The margin is the hold goal of release 1.2 (4 ps) and 1 ps
-# for the difference between this extraction and sign-off's. Without
+# it is padded. The margin is the hold goal of release 1.5 (6 ps), 1 ps
+# for the changes of the later steps and 3 ps for a late transition that
+# sign-off's timer adds at the functional muxes (see the Makefile). Without
 # -hold_missed_only, a margin of 0 or more also padded every end that met
 # it narrowly, up to 0.6% of the area.
 remove_fillers

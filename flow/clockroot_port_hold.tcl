@@ -23,11 +23,9 @@ foreach file $::env(ECO_LIBS) {
 read_db $::env(ECO_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(ECO_REPORTS)/ports_${mode}_$corner.spef
-write_spef $spef
-read_spef $spef
+# Parasitics of this database from the extractor that sign-off uses, run
+# on its DEF before this session.
+read_spef $::env(ECO_SPEF)
 
 read_sdc $::env(MXU_CONSTRAINTS)/mxu_$mode.sdc
 set_propagated_clock [all_clocks]
@@ -45,12 +43,12 @@ foreach inst [$block getInsts] {
 
 # Clock, reset and mode inputs keep their buffers.
 set skipped {core_clk ctrl_clk test_clk core_rst_n ctrl_rst_n test_mode scan_en}
-# The ring inputs' clock runs through the long wires of the ring column,
-# which sign-off's extraction made up to 9 ps slower at FF than the layout
-# tool's in release 1.5, with no shared clock path to take it back on a
-# port path. The port buffers therefore size to a margin of their own that
-# covers that difference. HB1xp67, smaller than the BUFx2 that it replaces, serves
-# the ports that need the least delay.
+# The port buffers size to the margin of the repair steps (the hold goal,
+# 1 ps for later steps and 3 ps for sign-off's timer at the functional
+# muxes), on the sign-off extractor's parasitics. With the layout tool's
+# own extraction, whose ring column clock wires came out up to 9 ps faster
+# at FF, they took 16 ps (run 28). HB1xp67, smaller than the BUFx2 that it
+# replaces, serves the ports that need the least delay.
 set hold_masters {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 set hold_margin  $::env(ECO_PORT_HOLD_MARGIN)
 set setup_margin 20.0
