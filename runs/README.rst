@@ -22,7 +22,8 @@ both releases signed off alone from a clean checkout in run 25. Run 26
 rebuilt and signed off all six configurations in one clean ``make
 signoff``. Runs 27 to 29 are release 1.5, the clock root of NAND2 cells:
 its plan trial and first layout, the closure attempts, and its sign-off
-alone from a clean checkout. Setup slack of the grade is at its period of
+alone from a clean checkout; run 31 is a fourth closure attempt, whose
+repair reads the sign-off extractor's parasitics. Setup slack of the grade is at its period of
 1.111 ns.
 Setup slack is at SS with 5% OCV and the functional uncertainty, hold is the
 worst of the SS and FF corners. "Flow" figures come from the layout flow's
@@ -323,3 +324,13 @@ command on the extracted layout. Cell area counts standard cells only.
      - 0
      - 4,493.4 (goal 4,459, open)
      - `r29_clock_root_signoff.rst`
+   * - 31
+     - release 1.5: repair steps on the sign-off extractor's parasitics, margins 7 ps (31a) and 10 ps (31b)
+     - sign-off timing, power and placement of each
+     - +50.9, func SS; +43.9, capture SS (31b)
+     - 0
+     - +2.7 (31a), +6.06 (31b), capture FF
+     - 0
+     - 0
+     - 4,463.3 (31a), 4,475.7 (31b)
+     - `r31_clock_root_parasitics.rst`
