@@ -1172,14 +1172,14 @@ which bars the xp and x1p sizes, and the output stage NAND2x2, the drive of
 the AO22x2 that it replaces. Each clock enters pin A, whose capacitance
 range is the narrower, in the first stage.
 
-==================== =========== ==================================== =========
-Instance             Cell        Inputs                               Area um2
-==================== =========== ==================================== =========
+===================== =========== ==================================== =========
+Instance              Cell        Inputs                               Area um2
+===================== =========== ==================================== =========
 ``u_select_inverter`` INVx1_R     ``select``                           0.044
-``u_clk1_nand``      NAND2x1_R   A ``clk1``, B ``select``             0.087
-``u_clk0_nand``      NAND2x1_R   A ``clk0``, B ``select_n``           0.087
-``u_output_nand``    NAND2x2_R   A ``clk1`` branch, B ``clk0`` branch 0.146
-==================== =========== ==================================== =========
+``u_clk1_nand``       NAND2x1_R   A ``clk1``, B ``select``             0.087
+``u_clk0_nand``       NAND2x1_R   A ``clk0``, B ``select_n``           0.087
+``u_output_nand``     NAND2x2_R   A ``clk1`` branch, B ``clk0`` branch 0.146
+===================== =========== ==================================== =========
 
 The nine muxes keep their instance names (``u_test_mux_0`` to ``_3``,
 ``u_func_mux_0`` to ``_3``, ``u_ctrl_mux``) and add 1.57 um2 to the cell
@@ -1240,15 +1240,23 @@ Spare islands                         An island whose vote of the eight nearest
                                       registers is closer than seven to one moves up to
                                       2.2 um to a clearer one
 Repair after the tree                 The spare flops are held while it sizes cells
-Input port buffers                    Sized to 16 ps, with HB1xp67 as the smallest step
-Routed repair                         Hold margin 14 ps, retime margin 35 ps, shift at
+Input port buffers                    Sized to 10 ps, with HB1xp67 as the smallest step
+Routed repair                         Hold margin 10 ps, retime margin 35 ps, shift at
                                       FF repaired again last
+Parasitics of each repair step        Drawn from a DEF of the database by the extractor
+                                      that sign-off uses
 ===================================== ==================================================
 
-The margins cover the difference between the layout tool's extraction and
-sign-off's, which is largest on the long clock wires of the ring column and
-on paths between two group trees, since those share no clock path below the
-test clock port.
+The hold margin is the goal (6 ps), 1 ps for the changes of the later
+repair steps and 3 ps for sign-off's timer, which gives the output of a
+functional mux's first NAND the late transition of its ``test_mode`` select
+input as well as that of its clock, although ``test_mode`` is held in every
+mode: up to 3.6 ps on a capture clock at FF. The layout tool's timer takes
+the clock input's transition alone. Before the repair read the sign-off
+extractor's parasitics, the margins were 14 and 16 ps, for the difference
+between the two extractors on the long clock wires of the ring column and
+on paths between two group trees, which share no clock path below the test
+clock port.
 
 17.5 Targets and checks
 -----------------------

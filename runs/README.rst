@@ -23,7 +23,8 @@ rebuilt and signed off all six configurations in one clean ``make
 signoff``. Runs 27 to 29 are release 1.5, the clock root of NAND2 cells:
 its plan trial and first layout, the closure attempts, and its sign-off
 alone from a clean checkout; run 31 is a fourth closure attempt, whose
-repair reads the sign-off extractor's parasitics. Setup slack of the grade is at its period of
+repair reads the sign-off extractor's parasitics, and run 32 rebuilt and
+signed off all seven configurations in one clean ``make signoff``. Setup slack of the grade is at its period of
 1.111 ns.
 Setup slack is at SS with 5% OCV and the functional uncertainty, hold is the
 worst of the SS and FF corners. "Flow" figures come from the layout flow's
@@ -334,3 +335,13 @@ command on the extracted layout. Cell area counts standard cells only.
      - 0
      - 4,463.3 (31a), 4,475.7 (31b)
      - `r31_clock_root_parasitics.rst`
+   * - 32
+     - releases 1.0 to 1.5, clean checkout of ``2ce2ca7``
+     - ``make signoff`` of all seven configurations (1.5 SIGNOFF OPEN: cell area); release 1.5 views, whole shift run, release run
+     - +55.8 (1.0), +55.7 (1.1), +54.7 (1.2), +38.8 (1.3), +52.2 (1.4, 1.4.1), +50.9 (1.5), func SS
+     - 0
+     - +4.6 (1.0), +6.3 (1.1), +4.4 (1.2), +6.0 (1.3), +6.1 (1.4, 1.4.1), +6.06 (1.5)
+     - 0
+     - 0
+     - 4,630.3 (1.0), 4,644.6 (1.1), 4,374.9 (1.2), 4,450.8 (1.3), 4,456.7 (1.4, 1.4.1), 4,475.7 (1.5, goal 4,459, open)
+     - `r32_seven_configurations.rst`

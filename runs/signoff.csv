@@ -58,37 +58,37 @@ mxu-clock-root,bench_shift_window_start_ns,5404
 mxu-clock-root,bench_three_pass_chunk_cycles,3072
 mxu-clock-root,bench_workload_window_end_ns,31614
 mxu-clock-root,bench_workload_window_start_ns,574
-mxu-clock-root,cell_area_um2,4493.4
+mxu-clock-root,cell_area_um2,4475.67
 mxu-clock-root,core_area_um2,14614.1
 mxu-clock-root,die_area_um2,15182
 mxu-clock-root,excepted_endpoints,58
 mxu-clock-root,exceptions,18
-mxu-clock-root,hold_slack_ns,0.006748
+mxu-clock-root,hold_slack_ns,0.00606
 mxu-clock-root,max_delays_ns,3.75
 mxu-clock-root,period_ns,1.25
-mxu-clock-root,power_mw,41.8337
+mxu-clock-root,power_mw,41.807
 mxu-clock-root,setup_slack_ns,0
 mxu-clock-root,synth_cells,24500
 mxu-clock-root,timed_endpoints,37800
-mxu-clock-root,wire_length_um,269447
+mxu-clock-root,wire_length_um,269329
 mxu-clock-root-shift,bench_shift_window_end_ns,6604
 mxu-clock-root-shift,bench_shift_window_start_ns,5404
 mxu-clock-root-shift,bench_three_pass_chunk_cycles,3072
 mxu-clock-root-shift,bench_workload_window_end_ns,31614
 mxu-clock-root-shift,bench_workload_window_start_ns,574
-mxu-clock-root-shift,cell_area_um2,4493.4
+mxu-clock-root-shift,cell_area_um2,4475.67
 mxu-clock-root-shift,core_area_um2,14614.1
 mxu-clock-root-shift,die_area_um2,15182
 mxu-clock-root-shift,excepted_endpoints,58
 mxu-clock-root-shift,exceptions,18
-mxu-clock-root-shift,hold_slack_ns,0.006748
+mxu-clock-root-shift,hold_slack_ns,0.00606
 mxu-clock-root-shift,max_delays_ns,3.75
 mxu-clock-root-shift,period_ns,1.25
-mxu-clock-root-shift,power_mw,8.81373
+mxu-clock-root-shift,power_mw,8.79446
 mxu-clock-root-shift,setup_slack_ns,0
 mxu-clock-root-shift,synth_cells,24500
 mxu-clock-root-shift,timed_endpoints,37800
-mxu-clock-root-shift,wire_length_um,269447
+mxu-clock-root-shift,wire_length_um,269329
 mxu-drain-stall,bench_shift_window_end_ns,6604
 mxu-drain-stall,bench_shift_window_start_ns,5404
 mxu-drain-stall,bench_three_pass_chunk_cycles,3072
