@@ -99,5 +99,7 @@ The select transition of section 2 is a property of sign-off's timer on
 these cells; a buffer of its own for the root muxes' select pins would
 sharpen the edge and take the 3 ps back, but the spare check and the mode
 change simulation find a test mux's select as the scan enable net of its
-group, and that change was not tried. Not run in this run: the full
+group, and that change was not tried. Even at the 7 ps margin that such a
+buffer would allow, the area of 31a (4,463.3 um2) stands 4.3 um2 over the
+goal, so by this reasoning it would not close the goal alone. Not run in this run: the full
 sign-off and the own checks (run 32 runs them).
