@@ -11,9 +11,9 @@ drain port. A job runs one or more tiles with one K depth and one mode, set
 through AXI4-Lite registers on ctrl_clk. The block also passes the tile
 reduction ring from its west edge to its east edge through two register
 stages. This document gives everything that is seen at the ports and
-registers of release 1.1. Release 1.0 differs only in the drain stall event
-(section 9). The numerics of the results are given in the Ajman-MXU
-specification, section 5.
+registers of release 1.1, with the load flag and job end rules of release
+1.5.1 (sections 5 and 6.2). Section 9 lists how each release differs. The
+numerics of the results are given in the Ajman-MXU specification, section 5.
 
 A job runs as follows. Software writes CHUNKS, TILES and CONTROL.SIX_PASS, then
 writes CONTROL.START. The unit takes (CHUNKS + 1) x (TILES + 1) chunks on the
@@ -235,9 +235,12 @@ Core reset during a packet              After the reset ends, beats are accepted
 
 The unit knows that a core reset came during a packet from a flag that is set
 by each accepted beat without ``tlast`` and cleared by each accepted beat with
-``tlast``. A core reset does not clear the flag, and a ctrl reset does. The
-discard runs even when no job is running, so the fragment is dropped before the
-next job starts.
+``tlast``. A reset of either domain alone leaves the flag, and a discard in
+progress, as they are. Beats accepted while the ctrl domain alone is in reset
+set and clear the flag as usual, and no beat is accepted while the core domain
+is in reset. The flag is cleared while both domains are in reset, as at
+power-up. The discard runs even when no job is running, so the fragment is
+dropped before the next job starts.
 
 6 Resets
 ========
@@ -273,6 +276,12 @@ A core event (DONE, TLAST_ERROR or DRAIN_STALL) that the control side has not
 taken when the core reset comes is lost. With the ctrl domain running an event
 is taken within two core_clk cycles, so this happens mainly while the ctrl
 domain is in reset too.
+
+The core raises DONE at the core_clk edge at which it stops being busy, so
+the control side sees either the event or a busy core. With the ctrl domain
+running, every accepted START therefore ends in EVENTS.DONE or
+EVENTS.ABORTED, in whatever cycle the core reset comes. A core reset that
+takes effect within a core_clk cycle of the job's end can set both.
 
 6.3 Control reset alone
 -----------------------
@@ -426,3 +435,26 @@ MASK_ALL with an enabled event still pending has the same timing: ``irq`` is
 A control reset clears MASK_ALL with the other RW fields (section 6.3). A core
 reset alone leaves it as it is. In the first cycle after either reset ends, an
 access of IRQ_ENABLE is handled as section 6.5 lists.
+
+Release 1.5 has the function of release 1.4.1. Release 1.5.1 is a metal
+revision of release 1.5 that repairs two reset cases and changes nothing
+else. Releases 1.0 to 1.5 differ from it as listed below. The ID is that of
+release 1.4.1, so software cannot tell release 1.5.1 from releases 1.4.1
+and 1.5 by reading it.
+
+================ ============================== ==============================================
+Item             Releases 1.0 to 1.5            Release 1.5.1
+================ ============================== ==============================================
+Load packet      Cleared while the ctrl domain  Cleared only while both domains are in reset.
+flag             is in reset, which ends a      A ctrl reset alone leaves the flag and a
+                 discard in progress (section   discard as they are (section 5)
+                 5)
+Job end at a     A core reset that takes        DONE is raised at the edge at which the core
+core reset       effect in the cycle after the  stops being busy, so every accepted START ends
+                 core stops being busy can      in DONE or ABORTED with the ctrl domain
+                 leave both DONE and ABORTED    running (section 6.2)
+                 clear
+DONE             Raised one core_clk cycle      As given in section 3.2
+                 later than in release 1.5.1
+================ ============================== ==============================================
+
