@@ -258,9 +258,9 @@ signoff/mxu.offsets.toml: $(FLOW_RESULTS)/3_place.odb scripts/scan_offsets.py
 # SIGNOFF_RECORD=1 writes the figures of the first run to runs/signoff.csv,
 # SIGNOFF_RECORD_RECOVERY=1 those of release 1.2 alone and
 # SIGNOFF_RECORD_GRADE=1 those of the 900 MHz grade alone, so that the other
-# releases are held to their recorded figures. Releases 1.4, 1.4.1 and 1.5
-# record theirs unless SIGNOFF_RECORD_SPARES, SIGNOFF_RECORD_IRQ or
-# SIGNOFF_RECORD_CLOCKROOT is set empty.
+# releases are held to their recorded figures. Releases 1.4, 1.4.1, 1.5 and
+# 1.5.1 record theirs unless SIGNOFF_RECORD_SPARES, SIGNOFF_RECORD_IRQ,
+# SIGNOFF_RECORD_CLOCKROOT or SIGNOFF_RECORD_REPAIR is set empty.
 SIGNOFF_RECORD     ?=
 SIGNOFF_RECORD_RECOVERY ?=
 
@@ -273,6 +273,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-spares || status=1; \
 	$(MAKE) --no-print-directory signoff-irq || status=1; \
 	$(MAKE) --no-print-directory signoff-clockroot || status=1; \
+	$(MAKE) --no-print-directory signoff-repair || status=1; \
 	exit $$status
 
 signoff-base: $(FLOW_RESULTS)/6_final.gds signoff/mxu.sources.toml signoff/mxu.offsets.toml
@@ -2950,4 +2951,351 @@ $(CLOCKROOT_PICTURE): $(CLOCKROOT_RESULTS)/6_final.gds scripts/picture_spares.py
 	$(MAKE) --no-print-directory clockroot-spare-list CLOCKROOT_LIST_FILE=$(CLOCKROOT_BACKEND)/spare_cells.csv
 	$(PYTHON_EXE) -B scripts/picture_spares.py --gds $(CLOCKROOT_RESULTS)/6_final.gds --def $(CLOCKROOT_RESULTS)/6_final.def \
 	    --list $(CLOCKROOT_BACKEND)/spare_cells.csv --lyp $(PICTURE_PLATFORM)/KLayout/asap7.lyp \
+	    --macro-lef $(foreach macro,$(MACROS),$(PICTURE_PLATFORM)/lef/$(macro).lef) --output $@
+
+# =============================================================================
+# Release 1.5.1: load packet flag and job end, a metal revision of release 1.5
+# =============================================================================
+
+# The repair patch applies on top of the patches of releases 1.1, 1.4.1 and
+# 1.5 to a copy of rtl/, tb/ and design.json, whose paths then point into
+# the copy. The earlier releases' sources stay as they are.
+REPAIR_NAME        := reset_repair
+REPAIR_PATCH_DIR   := eco/$(REPAIR_NAME)
+REPAIR_BUILD       := $(BUILD)/eco/$(REPAIR_NAME)
+REPAIR_SOURCES     := $(REPAIR_BUILD)/src
+REPAIR_STAGE       := $(REPAIR_BUILD)/stage
+REPAIR_DESIGN      := $(REPAIR_BUILD)/design.json
+REPAIR_RTL_FILES    = $(patsubst rtl/%,$(REPAIR_SOURCES)/rtl/%,$(RTL_FILES))
+REPAIR_SIM_DIR     := $(REPAIR_BUILD)/sim
+REPAIR_SIM_RUNS    := $(IRQ_SIM_RUNS) reset_repair
+
+.PHONY: repair-sources repair-synth repair-sim
+
+repair-sources: $(REPAIR_DESIGN)
+
+$(REPAIR_SOURCES)/rtl.stamp: $(RTL_FILES) $(ECO_PATCH_DIR)/rtl.patch $(IRQ_PATCH_DIR)/rtl.patch $(CLOCKROOT_PATCH_DIR)/rtl.patch \
+                             $(REPAIR_PATCH_DIR)/rtl.patch
+	rm -rf $(REPAIR_STAGE)/rtl
+	mkdir -p $(REPAIR_STAGE) $(REPAIR_SOURCES)/rtl
+	cp -r rtl $(REPAIR_STAGE)/
+	patch -d $(REPAIR_STAGE) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH_DIR)/rtl.patch
+	patch -d $(REPAIR_STAGE) -p1 -s --no-backup-if-mismatch < $(IRQ_PATCH_DIR)/rtl.patch
+	patch -d $(REPAIR_STAGE) -p1 -s --no-backup-if-mismatch < $(CLOCKROOT_PATCH_DIR)/rtl.patch
+	patch -d $(REPAIR_STAGE) -p1 -s --no-backup-if-mismatch < $(REPAIR_PATCH_DIR)/rtl.patch
+	rsync -rc --delete $(REPAIR_STAGE)/rtl/ $(REPAIR_SOURCES)/rtl/
+	touch $@
+
+$(REPAIR_DESIGN): $(REPAIR_SOURCES)/rtl.stamp $(wildcard tb/*) design.json $(ECO_PATCH_DIR)/tb.patch $(IRQ_PATCH_DIR)/tb.patch \
+                  $(REPAIR_PATCH_DIR)/tb.patch
+	rm -rf $(REPAIR_STAGE)/tb $(REPAIR_STAGE)/design.json
+	cp -r tb design.json $(REPAIR_STAGE)/
+	patch -d $(REPAIR_STAGE) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH_DIR)/tb.patch
+	patch -d $(REPAIR_STAGE) -p1 -s --no-backup-if-mismatch < $(IRQ_PATCH_DIR)/tb.patch
+	patch -d $(REPAIR_STAGE) -p1 -s --no-backup-if-mismatch < $(REPAIR_PATCH_DIR)/tb.patch
+	mkdir -p $(REPAIR_SOURCES)/tb
+	rsync -rc --delete $(REPAIR_STAGE)/tb/ $(REPAIR_SOURCES)/tb/
+	sed -e 's#"rtl/#"$(REPAIR_SOURCES)/rtl/#' -e 's#"tb/#"$(REPAIR_SOURCES)/tb/#' $(REPAIR_STAGE)/design.json > $@
+
+$(REPAIR_RTL_FILES): $(REPAIR_SOURCES)/rtl.stamp ;
+
+repair-sim: $(REPAIR_DESIGN)
+	$(MAKE) --no-print-directory sim SIM_DIR=$(REPAIR_SIM_DIR) SIM_RUNS="$(REPAIR_SIM_RUNS)" \
+	    SIM_SOURCES="$(sort $(wildcard models/*.v)) $(REPAIR_RTL_FILES) $(REPAIR_SOURCES)/tb/mxu_tb_pkg.sv $(REPAIR_SOURCES)/tb/mxu_tb.sv"
+
+# The change is derived as release 1.5's layout netlist was made: the RTL
+# without the clock root patch is synthesized and its root muxes replaced.
+REPAIR_MAP_SOURCES := $(REPAIR_BUILD)/map_src
+REPAIR_SYNTH_NETLIST := $(REPAIR_BUILD)/synth/mxu.v
+REPAIR_NETLIST     := $(REPAIR_BUILD)/netlist/mxu.v
+
+$(REPAIR_MAP_SOURCES)/rtl.stamp: $(REPAIR_SOURCES)/rtl.stamp rtl/mxu_clock_mux.v
+	rm -rf $(REPAIR_MAP_SOURCES)/rtl
+	mkdir -p $(REPAIR_MAP_SOURCES)
+	cp -r $(REPAIR_SOURCES)/rtl $(REPAIR_MAP_SOURCES)/
+	cp rtl/mxu_clock_mux.v $(REPAIR_MAP_SOURCES)/rtl/mxu_clock_mux.v
+	touch $@
+
+repair-synth: $(REPAIR_NETLIST)
+
+$(REPAIR_SYNTH_NETLIST): $(REPAIR_MAP_SOURCES)/rtl.stamp $(FUNC_SDC) tools/synth.tcl
+	$(call synthesize_copy,$(REPAIR_MAP_SOURCES),$@)
+
+# Synthesis names a register after its inferred type. The flag's register
+# loses its synchronous clear in the repaired RTL, so it takes the name
+# that it has in the layout, where the instance stays.
+$(REPAIR_NETLIST): $(REPAIR_SYNTH_NETLIST) scripts/clockroot_netlist.py
+	mkdir -p $(dir $@)
+	python3 -B scripts/clockroot_netlist.py $(REPAIR_SYNTH_NETLIST) $@
+	sed -i 's/u_load\.mid_packet\$$_DFF_P_ /u_load.mid_packet$$_SDFF_PP0_ /' $@
+	grep -c 'u_load\.mid_packet\$$_SDFF_PP0_ ' $@
+
+# -----------------------------------------------------------------------------
+# Release 1.5.1 logic change on the spare cells
+# -----------------------------------------------------------------------------
+
+# The repaired netlist is compared with release 1.5's layout netlist and
+# with its routed layout, and the change is mapped onto free spare gates.
+# The edit and route scripts of release 1.4.1 apply it, with the estimate
+# written down before the derivation.
+REPAIR_LOGIC       := $(REPAIR_BUILD)/logic
+REPAIR_CHANGE      := $(REPAIR_LOGIC)/change.json
+REPAIR_ESTIMATE    := --estimate-flops 0 --estimate-gates 6
+REPAIR_LOGIC_COMMAND = . $(CHECK_SETTINGS_FILE) && python3 -B scripts/spare_change.py \
+                        --patched $(REPAIR_NETLIST) --lef $$SC_LEF $$ADDITIONAL_LEFS --liberty $(SYNTH_LIBS)
+
+.PHONY: repair-logic repair-logic-case repair-edit repair-edit-check
+
+repair-logic: $(REPAIR_CHANGE)
+
+$(REPAIR_CHANGE): $(CLOCKROOT_NETLIST) $(REPAIR_NETLIST) $(CLOCKROOT_RESULTS)/6_final.def scripts/spare_change.py \
+                  scripts/eco_logic.py $(CHECK_SETTINGS_FILE)
+	mkdir -p $(dir $@)
+	$(REPAIR_LOGIC_COMMAND) --frozen $(CLOCKROOT_NETLIST) --layout $(CLOCKROOT_RESULTS)/6_final.v \
+	    --def $(CLOCKROOT_RESULTS)/6_final.def --prefix $(REPAIR_NAME) $(REPAIR_ESTIMATE) --output $@ \
+	    > $(REPAIR_LOGIC)/change.log || { cat $(REPAIR_LOGIC)/change.log; rm -f $@; false; }
+	grep -E "^(Changed|Random|Exact|Estimate|Derived|PASS)" $(REPAIR_LOGIC)/change.log
+
+# Without a free spare gate of the kinds that the change takes, it has no
+# place.
+repair-logic-case: $(CLOCKROOT_NETLIST) $(REPAIR_NETLIST) $(CLOCKROOT_RESULTS)/6_final.def tests/cases/spare_change_no_gates.sed \
+                   $(CHECK_SETTINGS_FILE)
+	mkdir -p $(REPAIR_LOGIC)/cases
+	sed -f tests/cases/spare_change_no_gates.sed $(CLOCKROOT_RESULTS)/6_final.v > $(REPAIR_LOGIC)/cases/no_gates.v
+	$(call expect_failure,$(REPAIR_LOGIC_COMMAND) --frozen $(CLOCKROOT_NETLIST) --layout $(REPAIR_LOGIC)/cases/no_gates.v \
+	    --def $(CLOCKROOT_RESULTS)/6_final.def --prefix $(REPAIR_NAME) $(REPAIR_ESTIMATE) \
+	    --output $(REPAIR_LOGIC)/cases/no_gates.json,$(REPAIR_LOGIC)/cases/no_gates.log,^FAIL no free spare)
+
+# -----------------------------------------------------------------------------
+# Release 1.5.1 metal edit
+# -----------------------------------------------------------------------------
+
+REPAIR_WORK        := $(BUILD)/backend/$(REPAIR_NAME)
+REPAIR_EDIT        := $(REPAIR_WORK)/edit.odb
+REPAIR_EDIT_NETLIST := $(REPAIR_WORK)/edit.v
+REPAIR_PROOF_NETLIST := $(REPAIR_WORK)/edit_proof.v
+
+repair-edit: $(REPAIR_EDIT)
+
+$(REPAIR_EDIT): $(CLOCKROOT_RESULTS)/6_final.def $(REPAIR_CHANGE) flow/irq_mask_edit.tcl
+	mkdir -p $(REPAIR_WORK)
+	ECO_INPUT=$(CLOCKROOT_RESULTS)/6_final.odb ECO_CHANGE=$(REPAIR_CHANGE:.json=.txt) ECO_REPORT=$(REPAIR_WORK)/edit.rpt \
+	ECO_OUTPUT=$@ ECO_NETLIST=$(REPAIR_EDIT_NETLIST) \
+	    $(call layout_script,flow/irq_mask_edit.tcl,$(REPAIR_WORK)/edit.log)
+	grep -E "^(Start|New nets|Rewired|Nets)" $(REPAIR_WORK)/edit.rpt
+
+$(REPAIR_EDIT_NETLIST): $(REPAIR_EDIT)
+
+# The netlist of the edited database against the repaired netlist, and the
+# copy that the proof reads. The proof takes the stages of the repaired
+# synthesis as hints, and stops undecided unless the flag's register has
+# the name that this synthesis gave it.
+repair-edit-check: $(REPAIR_PROOF_NETLIST)
+
+$(REPAIR_PROOF_NETLIST): $(REPAIR_EDIT_NETLIST) $(REPAIR_NETLIST) scripts/spare_change.py
+	$(REPAIR_LOGIC_COMMAND) --edited $(REPAIR_EDIT_NETLIST) --change $(REPAIR_CHANGE) --proof-netlist $@ \
+	    > $(REPAIR_WORK)/check.log || { cat $(REPAIR_WORK)/check.log; rm -f $@; false; }
+	cat $(REPAIR_WORK)/check.log
+	sed -i 's/u_load\.mid_packet\$$_SDFF_PP0_ /u_load.mid_packet$$_DFF_P_ /' $@
+	grep -c 'u_load\.mid_packet\$$_DFF_P_ ' $@
+
+# -----------------------------------------------------------------------------
+# Release 1.5.1 routing and final database
+# -----------------------------------------------------------------------------
+
+# As in release 1.4.1, the router draws only the nets that the edit took
+# up, on the signal layers up to M5, and every mask above stays.
+REPAIR_TOP_LAYER   := M5
+REPAIR_HELD_MASKS  := M6 M7 M8 M9 V5 V6 V7 V8 V9
+REPAIR_ROUTED      := $(REPAIR_WORK)/routed.odb
+REPAIR_RESULTS     := $(CLOCKROOT_FLOW_WORK)/results/asap7/$(TOP)/$(REPAIR_NAME)
+REPAIR_ECO_ENV      = . $(CLOCKROOT_ECO_DIR)/settings.sh && ECO_REPORTS=$(REPAIR_WORK) MXU_FLOW=$(CURDIR)/flow \
+                      MXU_CONSTRAINTS=$(CURDIR)/$(CLOCKROOT_CONSTRAINTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+repair_step         = $(call variant_flow_make_sdc,$(CLOCKROOT_CONFIG),$(CLOCKROOT_FLOW_WORK),$(REPAIR_NAME),$(REPAIR_NETLIST),$(CLOCKROOT_FUNC_SDC)) $(1)
+
+.PHONY: repair-route repair-final repair-masks
+
+repair-route: $(REPAIR_ROUTED)
+
+$(REPAIR_ROUTED): $(REPAIR_EDIT) flow/irq_mask_route.tcl flow/global_route.tcl
+	$(REPAIR_ECO_ENV) ECO_TOP_LAYER=$(REPAIR_TOP_LAYER) ECO_INPUT=$(REPAIR_EDIT) ECO_OUTPUT=$@ \
+	    $(call layout_script,flow/irq_mask_route.tcl,$(REPAIR_WORK)/route.log)
+	grep -E "DRT-0199" $(REPAIR_WORK)/route.log | tail -1
+
+repair-final: $(REPAIR_RESULTS)/6_final.gds
+
+$(REPAIR_RESULTS)/6_final.def: $(REPAIR_ROUTED) flow/final.tcl
+	mkdir -p $(REPAIR_RESULTS)
+	cp $(REPAIR_ROUTED) $(REPAIR_RESULTS)/5_route.odb
+	cp $(CLOCKROOT_RESULTS)/5_route.sdc $(REPAIR_RESULTS)/5_route.sdc
+	cp $(CLOCKROOT_CHAINS) $(REPAIR_RESULTS)/mxu_scan_chains.txt
+	$(call repair_step,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+
+$(REPAIR_RESULTS)/6_final.gds: $(REPAIR_RESULTS)/6_final.def
+	$(call repair_step,do-gds)
+
+$(REPAIR_RESULTS)/6_final.odb: $(REPAIR_RESULTS)/6_final.def
+
+repair-masks: $(REPAIR_RESULTS)/6_final.def scripts/wire_layers.py
+	python3 -B scripts/wire_layers.py $(CLOCKROOT_RESULTS)/6_final.def $(REPAIR_RESULTS)/6_final.def --held $(REPAIR_HELD_MASKS) \
+	    | tee $(REPAIR_WORK)/masks.txt
+	$(call expect_failure,python3 -B scripts/wire_layers.py $(CLOCKROOT_RESULTS)/6_final.def $(REPAIR_RESULTS)/6_final.def \
+	    --held M1,$(REPAIR_WORK)/masks_case.log,^FAIL masks)
+
+# -----------------------------------------------------------------------------
+# Release 1.5.1 function
+# -----------------------------------------------------------------------------
+
+# The repaired RTL is proved against the netlist of the edited database in
+# functional mode, as release 1.4.1's edit was, with the stages of its
+# synthesis as hints. The release 1.5 RTL must fail against it.
+REPAIR_EQ_REAL      = $(realpath $(REPAIR_BUILD))/equivalence
+
+.PHONY: repair-equivalence repair-equivalence-case repair-equivalence-proof
+
+repair-equivalence: $(REPAIR_PROOF_NETLIST) $(REPAIR_RTL_FILES)
+	$(MAKE) --no-print-directory repair-equivalence-proof
+
+repair-equivalence-case: $(REPAIR_PROOF_NETLIST) $(CLOCKROOT_RTL_FILES)
+	mkdir -p $(REPAIR_BUILD)/equivalence_case
+	$(call expect_failure,$(MAKE) --no-print-directory repair-equivalence-proof REPAIR_PROOF_RTL="$(CLOCKROOT_RTL_FILES)" \
+	    REPAIR_EQ_REAL=$(realpath $(REPAIR_BUILD))/equivalence_case,$(REPAIR_BUILD)/equivalence_case.log,NOT-EQUIVALENT)
+
+REPAIR_PROOF_RTL    = $(REPAIR_RTL_FILES)
+
+repair-equivalence-proof: RTL_FILES := $(REPAIR_PROOF_RTL)
+repair-equivalence-proof: SYNTH_DIR := $(REPAIR_BUILD)/synth
+repair-equivalence-proof: EQ_NETLIST := $(REPAIR_PROOF_NETLIST)
+repair-equivalence-proof: EQ_REAL = $(REPAIR_EQ_REAL)
+repair-equivalence-proof:
+	$(equivalence)
+
+# The new testbench run on the release 1.5 RTL must fail.
+repair-sim-case: $(REPAIR_DESIGN) $(CLOCKROOT_RTL_FILES)
+	$(call expect_failure,$(MAKE) --no-print-directory sim SIM_DIR=$(REPAIR_SIM_DIR)/case SIM_RUNS="reset_repair" \
+	    SIM_SOURCES="$(sort $(wildcard models/*.v)) $(CLOCKROOT_RTL_FILES) $(REPAIR_SOURCES)/tb/mxu_tb_pkg.sv $(REPAIR_SOURCES)/tb/mxu_tb.sv",$(REPAIR_SIM_DIR)/case.log,BENCH FAIL)
+
+# -----------------------------------------------------------------------------
+# Release 1.5.1 sign-off, checks and views
+# -----------------------------------------------------------------------------
+
+# The metal revision goes through the sign-off run of each workload and
+# the own checks of release 1.5 on its layout, with the spare cells that
+# the change took into use, the masks, the rewired paths and the proof.
+REPAIR_CHECK_DIR   := $(BUILD)/checks-$(REPAIR_NAME)
+REPAIR_SIGNOFF     := $(BUILD)/signoff/mxu-reset-repair
+REPAIR_CHAINS      := $(REPAIR_RESULTS)/mxu_scan_chains.txt
+REPAIR_LAYOUT_FILES := $(REPAIR_RESULTS)/6_final.gds $(REPAIR_NETLIST) $(REPAIR_DESIGN) signoff/mxu.sources.toml \
+                      signoff/mxu-clock-root.offsets.toml $(CLOCKROOT_RESULTS)/6_final.def
+REPAIR_CHECK_VARIABLES := CLOCKROOT_RESULTS=$(REPAIR_RESULTS) CLOCKROOT_CHECK_DIR=$(REPAIR_CHECK_DIR) \
+                      CLOCKROOT_LAYOUT_DB=$(REPAIR_RESULTS)/6_final.odb CLOCKROOT_LAYOUT_SPEF=$(REPAIR_RESULTS)/6_final.spef \
+                      CLOCKROOT_CHAINS=$(REPAIR_CHAINS) CLOCKROOT_RTL_FILES="$(REPAIR_RTL_FILES)" \
+                      ROOT_DELAY_DIR=$(REPAIR_CHECK_DIR)/root_delays MODE_CHANGE_DIR=$(REPAIR_CHECK_DIR)/mode_change
+SIGNOFF_RECORD_REPAIR ?= 1
+
+.PHONY: signoff-repair repair-signoff repair-checks repair-check-spares repair-hold-cells repair-paths repair-handoff \
+        repair-picture repair-signoff-function
+
+repair-checks: $(REPAIR_LAYOUT_FILES) $(REPAIR_CHANGE)
+	status=0; \
+	for target in clockroot-check-floorplan clockroot-measure-delay-line clockroot-clock-trees clockroot-reset-mask \
+	              clockroot-root-arcs-routed clockroot-root-delays clockroot-mode-change; do \
+	  echo "=== $$target"; \
+	  $(MAKE) --no-print-directory $$target $(REPAIR_CHECK_VARIABLES) || { echo "=== $$target: FAIL"; status=1; }; \
+	done; \
+	for target in repair-check-spares repair-hold-cells repair-masks repair-paths repair-logic-case repair-equivalence \
+	              repair-equivalence-case repair-sim-case; do \
+	  echo "=== $$target"; \
+	  $(MAKE) --no-print-directory $$target || { echo "=== $$target: FAIL"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory scan-shift-sim reset-x-check CHECK_DIR=$(REPAIR_CHECK_DIR) \
+	    SCAN_CHAINS=$(REPAIR_CHAINS) SIM_NETLIST=$(REPAIR_RESULTS)/6_final.v RESET_X_RTL="$(REPAIR_RTL_FILES)" || status=1; \
+	exit $$status
+
+repair-check-spares: $(CHECK_SETTINGS_FILE)
+	mkdir -p $(REPAIR_CHECK_DIR)
+	$(call check_layout,scripts/clockroot_check_spares.tcl,$(REPAIR_RESULTS)/6_final.odb,CHECK_CHAINS=$(REPAIR_CHAINS) \
+	    CHECK_USED_SPARES=$(REPAIR_CHANGE:.json=.txt),$(REPAIR_CHECK_DIR)/spares.log)
+
+# Hold cells and port buffers sized for hold, against the budget of
+# release 1.5, whose bad input runs with the release 1.5 checks.
+repair-hold-cells: $(CHECK_SETTINGS_FILE)
+	mkdir -p $(REPAIR_CHECK_DIR)
+	status=0; \
+	$(HOLD_CELL_COUNT) --netlist $(REPAIR_RESULTS)/6_final.v > $(REPAIR_CHECK_DIR)/hold_cells.txt || status=1; \
+	cat $(REPAIR_CHECK_DIR)/hold_cells.txt; \
+	. $(CHECK_SETTINGS_FILE) && python3 -B scripts/port_hold_buffers.py --netlist $(REPAIR_RESULTS)/6_final.v \
+	    --lef $$SC_LEF $$ADDITIONAL_LEFS --hold-table $(REPAIR_CHECK_DIR)/hold_cells.txt \
+	    > $(REPAIR_CHECK_DIR)/port_hold_buffers.txt || status=1; \
+	cat $(REPAIR_CHECK_DIR)/port_hold_buffers.txt; \
+	python3 -B scripts/hold_budget.py --table $(REPAIR_CHECK_DIR)/port_hold_buffers.txt \
+	    --netlist $(REPAIR_RESULTS)/6_final.v $(CLOCKROOT_HOLD_BUDGET) || status=1; \
+	exit $$status
+
+# Setup, hold and slew of every rewired net, in func and capture at SS and
+# FF, against the release's goals. It must fail where the hold margin asked
+# is over what a rewired path has.
+repair-paths: $(REPAIR_RESULTS)/6_final.odb $(REPAIR_CHANGE) scripts/irq_paths.tcl $(CHECK_SETTINGS_FILE)
+	mkdir -p $(REPAIR_CHECK_DIR)/paths
+	status=0; \
+	for run in $(IRQ_PATH_RUNS); do \
+	  mode=$$(echo $$run | cut -d: -f1); corner=$$(echo $$run | cut -d: -f2); lib=$$(echo $$run | cut -d: -f3); \
+	  . $(CHECK_SETTINGS_FILE) && eval libs=\"\$$$${lib}_NLDM_LIB_FILES \$$ADDITIONAL_LIBS\"; \
+	  PATHS_LIBS="$$libs" PATHS_DATABASE=$(REPAIR_RESULTS)/6_final.odb PATHS_SPEF=$(REPAIR_RESULTS)/6_final.spef \
+	  PATHS_SDC=$(CLOCKROOT_CONSTRAINTS)/mxu_$$mode.sdc PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_SETUP_MARGIN_PS=40 \
+	  PATHS_HOLD_MARGIN_PS=6 PATHS_CHANGE=$(REPAIR_CHANGE:.json=.txt) \
+	      $(call layout_script,scripts/irq_paths.tcl,$(REPAIR_CHECK_DIR)/paths/$${mode}_$$corner.log) || status=1; \
+	  grep -E "^(PASS|FAIL) paths" $(REPAIR_CHECK_DIR)/paths/$${mode}_$$corner.log; \
+	done; \
+	. $(CHECK_SETTINGS_FILE) && libs="$$BC_NLDM_LIB_FILES $$ADDITIONAL_LIBS"; \
+	if PATHS_LIBS="$$libs" PATHS_DATABASE=$(REPAIR_RESULTS)/6_final.odb PATHS_SPEF=$(REPAIR_RESULTS)/6_final.spef \
+	  PATHS_SDC=$(CLOCKROOT_CONSTRAINTS)/mxu_func.sdc PATHS_MODE=func PATHS_CORNER=FF PATHS_SETUP_MARGIN_PS=40 \
+	  PATHS_HOLD_MARGIN_PS=100 PATHS_CHANGE=$(REPAIR_CHANGE:.json=.txt) \
+	      $(call layout_script,scripts/irq_paths.tcl,$(REPAIR_CHECK_DIR)/paths/case_hold_margin.log); then \
+	  echo "repair-paths: a hold margin of 100 ps passed, a failure was expected"; status=1; \
+	else grep -E "^FAIL paths" $(REPAIR_CHECK_DIR)/paths/case_hold_margin.log || status=1; fi; \
+	exit $$status
+
+signoff-repair: $(REPAIR_LAYOUT_FILES)
+	status=0; \
+	signoff run signoff/mxu-reset-repair.toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD_REPAIR),--record) \
+	    --out $(REPAIR_SIGNOFF) || status=1; \
+	signoff run signoff/mxu-reset-repair-shift.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(REPAIR_SIGNOFF)-shift || status=1; \
+	$(MAKE) --no-print-directory repair-checks || status=1; \
+	exit $$status
+
+# Release 1.5.1 alone, with every layout that it needs.
+repair-signoff: signoff-repair
+
+# The function checks of release 1.5.1 for continuous integration.
+repair-signoff-function: $(REPAIR_DESIGN)
+	signoff run signoff/mxu-reset-repair.toml --only design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/ci-function-$(REPAIR_NAME)
+
+# Views of release 1.5.1 from the release 1.5 constraints, whose abstract
+# must equal that of release 1.0, and its spare cell list.
+REPAIR_HANDOFF_DIR := $(BUILD)/handoff-$(REPAIR_NAME)
+
+repair-handoff: $(REPAIR_LAYOUT_FILES) $(FLOW_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory $(HANDOFF_DIR)/mxu.lef
+	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(REPAIR_RESULTS) HANDOFF_DIR=$(REPAIR_HANDOFF_DIR) \
+	    HANDOFF_CONSTRAINTS=$(CLOCKROOT_CONSTRAINTS) \
+	    IR_DIR_func=$(REPAIR_SIGNOFF)/ir IR_DIR_shift=$(REPAIR_SIGNOFF)-shift/ir IR_START_DEF=$(CLOCKROOT_RESULTS)/6_final.def
+	python3 -B scripts/compare_lef.py $(HANDOFF_DIR)/mxu.lef $(REPAIR_HANDOFF_DIR)/mxu.lef --macro $(TOP) \
+	    | tee $(REPAIR_HANDOFF_DIR)/lef_compare.log
+	$(call expect_failure,sed -f tests/cases/handoff_lef_pin.sed $(REPAIR_HANDOFF_DIR)/mxu.lef \
+	    | python3 -B scripts/compare_lef.py $(HANDOFF_DIR)/mxu.lef /dev/stdin --macro $(TOP),$(REPAIR_HANDOFF_DIR)/lef_pin_case.log,^FAIL pin core_clk)
+	$(MAKE) --no-print-directory clockroot-spare-list CLOCKROOT_LAYOUT_DB=$(REPAIR_RESULTS)/6_final.odb \
+	    CLOCKROOT_LIST_FILE=$(REPAIR_HANDOFF_DIR)/mxu_spare_cells.csv
+
+# Picture of the routed release 1.5.1 layout with its spare islands boxed.
+REPAIR_PICTURE     := $(REPAIR_WORK)/layout_reset_repair.png
+
+repair-picture: $(REPAIR_PICTURE)
+
+$(REPAIR_PICTURE): $(REPAIR_RESULTS)/6_final.gds scripts/picture_spares.py
+	$(MAKE) --no-print-directory clockroot-spare-list CLOCKROOT_LAYOUT_DB=$(REPAIR_RESULTS)/6_final.odb \
+	    CLOCKROOT_LIST_FILE=$(REPAIR_WORK)/spare_cells.csv
+	$(PYTHON_EXE) -B scripts/picture_spares.py --gds $(REPAIR_RESULTS)/6_final.gds --def $(REPAIR_RESULTS)/6_final.def \
+	    --list $(REPAIR_WORK)/spare_cells.csv --lyp $(PICTURE_PLATFORM)/KLayout/asap7.lyp \
 	    --macro-lef $(foreach macro,$(MACROS),$(PICTURE_PLATFORM)/lef/$(macro).lef) --output $@

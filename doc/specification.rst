@@ -1300,3 +1300,83 @@ in capture the timed select's slews join the clock's at the first-stage
 outputs. The root mux delay target cannot be met with the kit's Liberty,
 and with it the hold budget, whose port paths share no clock path with
 their reference register. README section 1.7 gives the figures.
+
+18 Release 1.5.1, the reset repair
+==================================
+
+18.1 Purpose
+------------
+
+Release 1.5.1 repairs two reset cases of release 1.5 by changing wires and
+vias only (interface document, sections 5, 6.2 and 9). The load unit's
+mid-packet flag was cleared by a ctrl reset alone, which ended a discard
+in progress, so the rest of a cut packet was taken as the next chunk and
+every later chunk was one chunk late. The flag is now cleared only while
+both domains are in reset. The sequencer raised DONE one core_clk edge
+after it cleared its busy state, so a core reset that took effect in that
+cycle could clear the event before a ctrl_clk edge had seen either the
+event or a busy core, and the job ended with neither DONE nor ABORTED.
+DONE is now raised at the edge that clears busy. The TLAST_ERROR and
+DRAIN_STALL events arise only while a job runs and at least two core_clk
+cycles before it can end, so a core reset that clears them also sets
+ABORTED, and they are unchanged. The RTL and testbench changes are
+patches in ``eco/reset_repair`` on top of those of releases 1.1, 1.4.1 and
+1.5. The ID keeps version 3.
+
+18.2 Logic change
+-----------------
+
+The repaired RTL without the clock root patch is synthesized with the
+frozen synthesis script and its root muxes are replaced, as release 1.5's
+layout netlist was made. ``scripts/spare_change.py`` compares it with that
+netlist and rebuilds each changed sink from nets of the routed release 1.5
+layout with the spare gate types only (section 16.2). The flag's register
+loses its inferred synchronous clear, so synthesis names it by another
+type, and the repaired netlist takes the layout's name for it. The
+estimate was written before the derivation.
+
+================================== ======================= =======================================
+Item                               Estimate                Derived
+================================== ======================= =======================================
+Spare flops                        0                       0
+Spare gates                        about 6                 12: NOR2 4, AOI22 3, INV 2, NAND2 1,
+                                                           OAI22 1, AND2 1
+Registers with a new data input    the flag, the discard,  the same
+                                   ``s_axis_tready``,
+                                   DONE and its pending
+                                   flag
+Nets whose pins change             not estimated           31 (12 new)
+================================== ======================= =======================================
+
+The data input of ``s_axis_tready`` has 38 inputs in its cone, so its
+mapping rests on random simulation. The edited netlist is proved equal to
+the repaired RTL in functional mode, and the sign-off equivalence check
+proves the routed layout.
+
+18.3 Physical change
+--------------------
+
+The edit and route scripts of release 1.4.1 (section 16.3) apply the change
+to the routed release 1.5 database as the variant ``reset_repair``: pins
+move between nets, the wires of every net whose pins changed are taken up,
+and those nets alone are routed on M2 to M5 with the fill in place.
+
+============================== ==============================================
+Masks                          Release 1.5.1
+============================== ==============================================
+Changed                        M1 to M5 and the vias V1 to V4
+Kept from release 1.5          every base layer, M6 to M9, V5 to V9
+============================== ==============================================
+
+18.4 Targets
+------------
+
+The goals in ``signoff/mxu-reset-repair.toml`` were set before the first
+layout: no cell added, at most 40 nets rerouted (the plan's 31 and the
+neighbours the router may move), and every goal of release 1.5, whose base
+layers the revision reuses (section 17.5). The cell area of the base
+layers is release 1.5's, so its goal stays open with release 1.5's. The
+own checks of release 1.5 run on the revision's layout, with the spare
+check told which spares the change took, and the checks of release 1.4.1
+follow: the masks, the setup, hold and slew of every rewired net against
++40 and +6 ps, and the proof of the edited netlist.

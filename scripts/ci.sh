@@ -5,7 +5,7 @@
 # =============================================================================
 
 # Each step is a make target. After the sources and the release 1.0
-# placement, which the later steps share, four groups run side by side,
+# placement, which the later steps share, five groups run side by side,
 # each step after the other within its group. Every step runs even after a
 # failure, so one run shows all that is broken, and the tally line closes
 # the output.
@@ -14,7 +14,7 @@ tally=$(mktemp)
 logs=$(mktemp -d)
 trap 'rm -rf "${tally}" "${logs}"' EXIT
 
-# Sign-off runs of the four groups share the machine.
+# Sign-off runs of the five groups share the machine.
 export SIGNOFF_JOBS=${SIGNOFF_JOBS:-4}
 
 run_step() {
@@ -37,7 +37,7 @@ run_step() {
 
 # The patched sources and netlists, the release 1.0 placement, whose pins
 # releases 1.3 and 1.4 take, and the flow settings of the own checks.
-run_step sources               make synth eco-sources eco-synth irq-sources clockroot-sources clockroot-netlist
+run_step sources               make synth eco-sources eco-synth irq-sources clockroot-sources clockroot-netlist repair-sources
 run_step place                 make place build/checks/flow_settings.sh
 
 # -----------------------------------------------------------------------------
@@ -94,6 +94,14 @@ clockroot_steps() {
   run_step clockroot-floorplan make clockroot-check-placed-layout
 }
 
+# Release 1.5.1: the bench on the repaired RTL, the new run on the release
+# 1.5 RTL, which must fail, and the function checks.
+repair_steps() {
+  run_step repair-sim          make repair-sim
+  run_step repair-sim-case     make repair-sim-case
+  run_step repair-function     make repair-signoff-function
+}
+
 function_steps > "${logs}/function.log" 2>&1 &
 first=$!
 irq_grade_steps > "${logs}/irq_grade.log" 2>&1 &
@@ -102,8 +110,10 @@ layout_steps > "${logs}/layout.log" 2>&1 &
 third=$!
 clockroot_steps > "${logs}/clockroot.log" 2>&1 &
 fourth=$!
-wait "${first}" "${second}" "${third}" "${fourth}"
-cat "${logs}/function.log" "${logs}/irq_grade.log" "${logs}/layout.log" "${logs}/clockroot.log"
+repair_steps > "${logs}/repair.log" 2>&1 &
+fifth=$!
+wait "${first}" "${second}" "${third}" "${fourth}" "${fifth}"
+cat "${logs}/function.log" "${logs}/irq_grade.log" "${logs}/layout.log" "${logs}/clockroot.log" "${logs}/repair.log"
 
 # -----------------------------------------------------------------------------
 # Tally
