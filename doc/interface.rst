@@ -109,7 +109,10 @@ Field                   Meaning
 CONTROL.SIX_PASS        0 for three-pass mode, 1 for six-pass mode
 STATUS.BUSY             A START has been accepted and its job has not ended
 STATUS.CORE_IN_RESET    The core domain is in reset
-STATUS.DRAINING         A drain packet has started and its last beat is not yet accepted
+STATUS.DRAINING         A drain packet has started and its last beat is not yet accepted. It
+                        rises 5 core_clk cycles before the packet's first beat is valid and
+                        reads 0 from the second core_clk cycle after the one in which its
+                        last beat is accepted
 EVENTS.DONE             The job's last drain beat has been accepted
 EVENTS.ABORTED          A core reset came while a job was running or a START was pending
 EVENTS.TLAST_ERROR      ``s_axis_tlast`` came early or was missing (section 5)
@@ -124,6 +127,19 @@ Events are sticky until written with 1, and ``irq`` is the registered OR of
 EVENTS AND IRQ_ENABLE, so it follows a change of either one ctrl_clk cycle
 later. When EVENTS.DONE reads 1, STATUS.BUSY of that job already reads 0. The
 fields allow up to 65,536 tiles per job and a K of up to 4,096.
+
+EVENTS.DONE is set 3 or 4 core_clk cycles after the edge that accepts the
+job's last drain beat, so a read whose handshake starts 4 core_clk cycles
+after that edge sees the bit. STATUS.BUSY reads 0 and TILES_DONE its final
+count in a read whose handshake starts 2 core_clk cycles after that edge.
+EVENTS.TLAST_ERROR is set 3 or 4 core_clk cycles after the edge that accepts
+a beat with a misplaced ``tlast`` or beat 383 without it, so a read whose
+handshake starts 4 core_clk cycles after that edge sees the bit. After
+``core_rst_n`` falls, a read whose handshake starts at the second core_clk
+edge sees STATUS.CORE_IN_RESET at 1, one that starts at the third sees
+STATUS.BUSY and TILES_DONE at 0, and one that starts at the fourth sees
+EVENTS.ABORTED. After ``core_rst_n`` rises, a read whose handshake starts at
+the second core_clk edge sees CORE_IN_RESET at 0.
 
 The drain stall count restarts from zero in every cycle in which
 ``m_axis_tvalid`` is low or a beat is accepted. A stall of 4,095 cycles sets
@@ -147,7 +163,8 @@ The following rules apply to every access.
 * An unmapped address, an address with bits 1:0 not zero, or a write to a RO
   register gives SLVERR (2'b10), read data 0 and no effect. Every other access
   gives OKAY.
-* A write of START while BUSY or CORE_IN_RESET is set is ignored, sets
+* The START bit of a write while BUSY or CORE_IN_RESET is set is ignored,
+  and its SIX_PASS bit is written as in any write. The write sets
   EVENTS.START_REJECTED and gives OKAY.
 * A write of CHUNKS, TILES or SIX_PASS during a job changes the register but
   not the running job, which copied its configuration at START. The new value
@@ -189,8 +206,9 @@ The chunks of a tile follow in K order, and tiles follow each other without a
 gap. ``s_axis_tready`` is high only while a job is running and a buffer half is
 free, or while beats are being discarded (section 5). It is low in reset, low
 before a START, and low from the moment the job's last chunk has been taken
-until the next START. It can also be low for a few cycles ahead of operand
-reads, so a source must not expect it to stay high. No accepted beat is lost.
+until the next START, except while beats are discarded (section 5). It can
+also be low for a few cycles ahead of operand reads, so a source must not
+expect it to stay high. No accepted beat is lost.
 
 4.2 Drain stream
 ----------------
@@ -227,10 +245,12 @@ Case                                    Outcome
 No ``tlast`` on beat 383                The chunk ends at beat 383 and counts as loaded.
                                         Further beats are accepted and discarded up to and
                                         including the next ``tlast``. TLAST_ERROR is set.
+                                        The tile's results are exact.
 Core reset during a packet              After the reset ends, beats are accepted and
                                         discarded up to and including the next ``tlast``,
                                         so the rest of the interrupted packet is dropped. No
-                                        event is raised.
+                                        event is raised. The load source completes the
+                                        interrupted packet.
 ======================================= =======================================================
 
 The unit knows that a core reset came during a packet from a flag that is set
@@ -249,10 +269,11 @@ dropped before the next job starts.
 ----------------
 
 Each reset input is asynchronous, active low, and synchronized into its own
-domain by two flops, so its assertion and its release take effect 2 to 3 edges
-of the domain clock after the port changes. A reset must be held low for at
-least four cycles of its domain clock, with that clock running. Both resets are
-low at power-up. No port accepts a transfer while the logic behind it is in
+domain by two flops, so the synchronized reset changes at the second or third
+edge of the domain clock after the port changes, and the registers take their
+reset values at the next edge. A reset must be held low for at least four
+cycles of its domain clock, with that clock running. Both resets are low at
+power-up. No port accepts a transfer while the logic behind it is in
 reset. A reset ends in the first domain clock cycle in which the synchronized
 reset is low.
 
@@ -281,20 +302,24 @@ The core raises DONE at the core_clk edge at which it stops being busy, so
 the control side sees either the event or a busy core. With the ctrl domain
 running, every accepted START therefore ends in EVENTS.DONE or
 EVENTS.ABORTED, in whatever cycle the core reset comes. A core reset that
-takes effect within a core_clk cycle of the job's end can set both.
+takes effect within a core_clk cycle of the job's end can set both. A core
+reset that meets a ctrl reset may leave EVENTS.ABORTED clear. STATUS.BUSY
+then reads 0.
 
 6.3 Control reset alone
 -----------------------
 
 While the ctrl domain is in reset, every AXI4-Lite ready and valid output is 0
-and ``irq`` is 0. The registers return to their reset values. A running job
-continues with the configuration it copied at START, and the load, drain and
-ring ports work as usual. The core holds its DONE, TLAST_ERROR and
-DRAIN_STALL events until the control side acknowledges them, so a job that
-ends during the ctrl reset sets EVENTS.DONE after the reset ends, and a drain
-stall that reaches 4,096 cycles during it sets EVENTS.DRAIN_STALL. IRQ_ENABLE is then 0, so ``irq`` stays
-low until software enables it. STATUS.BUSY after the reset shows whether the
-job is still running.
+and ``irq`` is 0. The registers return to their reset values. STATUS and
+TILES_DONE show the core's state and are not changed by the ctrl reset. A
+START accepted before the reset acts runs its job. A running job continues
+with the configuration it copied at START, and the load, drain and ring ports
+work as usual. The core holds its DONE, TLAST_ERROR and DRAIN_STALL events
+until the control side acknowledges them, so a job that ends during the ctrl
+reset sets EVENTS.DONE after the reset ends, and a drain stall that reaches
+4,096 cycles during it sets EVENTS.DRAIN_STALL. IRQ_ENABLE is then 0, so
+``irq`` stays low until software enables it. STATUS.BUSY after the reset
+shows whether the job is still running.
 
 6.4 Ring
 --------
