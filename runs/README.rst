@@ -24,8 +24,9 @@ signoff``. Runs 27 to 29 are release 1.5, the clock root of NAND2 cells:
 its plan trial and first layout, the closure attempts, and its sign-off
 alone from a clean checkout; run 31 is a fourth closure attempt, whose
 repair reads the sign-off extractor's parasitics, and run 32 rebuilt and
-signed off all seven configurations in one clean ``make signoff``. Setup slack of the grade is at its period of
-1.111 ns.
+signed off all seven configurations in one clean ``make signoff``. Run 33
+is release 1.5.1, the reset repair as a metal revision of release 1.5.
+Setup slack of the grade is at its period of 1.111 ns.
 Setup slack is at SS with 5% OCV and the functional uncertainty, hold is the
 worst of the SS and FF corners. "Flow" figures come from the layout flow's
 own timer with both corners loaded, "sign-off" figures from the sign-off
@@ -345,3 +346,13 @@ command on the extracted layout. Cell area counts standard cells only.
      - 0
      - 4,630.3 (1.0), 4,644.6 (1.1), 4,374.9 (1.2), 4,450.8 (1.3), 4,456.7 (1.4, 1.4.1), 4,475.7 (1.5, goal 4,459, open)
      - `r32_seven_configurations.rst`
+   * - 33
+     - release 1.5.1: metal revision of release 1.5 on twelve spare gates
+     - whole sign-off (SIGNOFF OPEN: cell area of the base layers); views, whole shift run, release run
+     - +50.9, func SS
+     - 0
+     - +6.06
+     - 0
+     - 0
+     - 4,475.7 (goal 4,459, open), 0 cells added, 31 nets rerouted
+     - `r33_reset_repair.rst`

@@ -179,6 +179,42 @@ mxu-recovery-shift,setup_slack_ns,0
 mxu-recovery-shift,synth_cells,24346
 mxu-recovery-shift,timed_endpoints,37449
 mxu-recovery-shift,wire_length_um,268185
+mxu-reset-repair,bench_shift_window_end_ns,6604
+mxu-reset-repair,bench_shift_window_start_ns,5404
+mxu-reset-repair,bench_three_pass_chunk_cycles,3072
+mxu-reset-repair,bench_workload_window_end_ns,31614
+mxu-reset-repair,bench_workload_window_start_ns,574
+mxu-reset-repair,cell_area_um2,4475.67
+mxu-reset-repair,core_area_um2,14614.1
+mxu-reset-repair,die_area_um2,15182
+mxu-reset-repair,excepted_endpoints,58
+mxu-reset-repair,exceptions,18
+mxu-reset-repair,hold_slack_ns,0.00606
+mxu-reset-repair,max_delays_ns,3.75
+mxu-reset-repair,period_ns,1.25
+mxu-reset-repair,power_mw,41.8072
+mxu-reset-repair,setup_slack_ns,0
+mxu-reset-repair,synth_cells,24549
+mxu-reset-repair,timed_endpoints,37800
+mxu-reset-repair,wire_length_um,269442
+mxu-reset-repair-shift,bench_shift_window_end_ns,6604
+mxu-reset-repair-shift,bench_shift_window_start_ns,5404
+mxu-reset-repair-shift,bench_three_pass_chunk_cycles,3072
+mxu-reset-repair-shift,bench_workload_window_end_ns,31614
+mxu-reset-repair-shift,bench_workload_window_start_ns,574
+mxu-reset-repair-shift,cell_area_um2,4475.67
+mxu-reset-repair-shift,core_area_um2,14614.1
+mxu-reset-repair-shift,die_area_um2,15182
+mxu-reset-repair-shift,excepted_endpoints,58
+mxu-reset-repair-shift,exceptions,18
+mxu-reset-repair-shift,hold_slack_ns,0.00606
+mxu-reset-repair-shift,max_delays_ns,3.75
+mxu-reset-repair-shift,period_ns,1.25
+mxu-reset-repair-shift,power_mw,8.79621
+mxu-reset-repair-shift,setup_slack_ns,0
+mxu-reset-repair-shift,synth_cells,24549
+mxu-reset-repair-shift,timed_endpoints,37800
+mxu-reset-repair-shift,wire_length_um,269442
 mxu-spares,bench_shift_window_end_ns,6604
 mxu-spares,bench_shift_window_start_ns,5404
 mxu-spares,bench_three_pass_chunk_cycles,3072
