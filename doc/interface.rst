@@ -300,11 +300,11 @@ domain is in reset too.
 
 The core raises DONE at the core_clk edge at which it stops being busy, so
 the control side sees either the event or a busy core. With the ctrl domain
-running, every accepted START therefore ends in EVENTS.DONE or
-EVENTS.ABORTED, in whatever cycle the core reset comes. A core reset that
-takes effect within a core_clk cycle of the job's end can set both. A core
-reset that meets a ctrl reset may leave EVENTS.ABORTED clear. STATUS.BUSY
-then reads 0.
+running, the event is taken at the next ctrl_clk edge (section 3.2 gives the
+cycles), and every accepted START ends in EVENTS.DONE or EVENTS.ABORTED, in
+whatever cycle the core reset comes. A core reset that takes effect within a
+core_clk cycle of the job's end can set both. A core reset that meets a ctrl
+reset may leave EVENTS.ABORTED clear. STATUS.BUSY then reads 0.
 
 6.3 Control reset alone
 -----------------------
