@@ -39,9 +39,11 @@ eco-handoff``, and those of release 1.2 into ``build/handoff-recovery`` by
 written into ``build/handoff-grade900`` by ``make grade-handoff``, those of
 release 1.4 (spare cells) into ``build/handoff-spares`` by ``make
 spares-handoff``, those of release 1.4.1 (its metal revision) into
-``build/handoff-irq_mask`` by ``make irq-handoff`` and those of release 1.5
+``build/handoff-irq_mask`` by ``make irq-handoff``, those of release 1.5
 (the clock root) into ``build/handoff-clockroot`` by ``make
-clockroot-handoff``. None of them is kept in the repository. The files of each release are listed below.
+clockroot-handoff`` and those of release 1.5.1 (its metal revision) into
+``build/handoff-reset_repair`` by ``make repair-handoff``. None of them is
+kept in the repository. The files of each release are listed below.
 
 ============================== ===================================================================
 File                           Content
@@ -143,6 +145,15 @@ section 5), and release 1.5 once its open items are closed. The two have
 the same ports, register map, ID and timing budgets at the block boundary,
 so the choice changes no chip-level constraint.
 
+Release 1.5.1 is a metal revision of release 1.5 with the reset repair
+(interface, section 9; specification, section 18). Its views are those of
+release 1.5 but for the changed wires: the abstract equals release 1.0's,
+the constraints come from ``constraints/mxu-clock-root``, and the spare
+cell list marks the 12 spares that the change took into use. It keeps the
+ID of release 1.5, so a chip tells the two apart by its bill of materials,
+not by a register read. Release 1.5.1 is not signed off while the cell
+area goal of release 1.5's base layers is open (README, section 5).
+
 2.2 Rebuilding
 --------------
 
@@ -169,6 +180,8 @@ Target           Result
                  list
 ``clockroot-``   The same for release 1.5 in ``build/handoff-clockroot``, from its own
 ``handoff``      constraints, with its spare cell list
+``repair-``      The same for release 1.5.1 in ``build/handoff-reset_repair``, from the release
+``handoff``      1.5 constraints, with its spare cell list
 ================ =================================================================================
 
 The views follow the layout by a hash of its files, and the drop maps come
