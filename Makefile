@@ -3172,6 +3172,7 @@ repair-equivalence-proof:
 
 # The new testbench run on the release 1.5 RTL must fail.
 repair-sim-case: $(REPAIR_DESIGN) $(CLOCKROOT_RTL_FILES)
+	mkdir -p $(REPAIR_SIM_DIR)
 	$(call expect_failure,$(MAKE) --no-print-directory sim SIM_DIR=$(REPAIR_SIM_DIR)/case SIM_RUNS="reset_repair" \
 	    SIM_SOURCES="$(sort $(wildcard models/*.v)) $(CLOCKROOT_RTL_FILES) $(REPAIR_SOURCES)/tb/mxu_tb_pkg.sv $(REPAIR_SOURCES)/tb/mxu_tb.sv",$(REPAIR_SIM_DIR)/case.log,BENCH FAIL)
 
