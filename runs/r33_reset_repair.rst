@@ -162,11 +162,23 @@ stays, since its register is in the base layers and it keeps the form of
 the other two event handshakes. The mutants were run from a scratch copy
 of the sources and are not part of the build.
 
-6 Not run
+6 Fresh clone
+=============
+
+A fresh clone of commit ``e8ff354`` beside the documents, with an empty
+build folder, then ran ``make repair-signoff`` alone in 42 minutes. It
+built every layout that release 1.5.1 needs and gave the same verdict,
+``SIGNOFF OPEN mxu-reset-repair (not signed off): 28 passed; open:
+goals``, with the same figures, so ``runs/signoff.csv`` did not change.
+Its own checks gave the same results but one: the bad input run of the
+testbench found no folder for its log, which only ``make repair-sim``
+creates, and failed for that reason. The target makes the folder since
+commit ``bac9408``, and the same clone, brought to that commit, ran it
+again: ``case: BENCH FAIL (6 errors)``.
+
+7 Not run
 =========
 
-No fresh clone was used: the run started from an empty build folder in
-the checkout, whose only change since ``b027900`` was the interface
-document. ``make signoff`` of all eight configurations was not run, since
-no script of releases 1.0 to 1.5 changed, and releases 1.0 to 1.5 carry
-the figures of run 32. The second mutant draw (``--seed 2``) was not run.
+``make signoff`` of all eight configurations was not run, since no script
+of releases 1.0 to 1.5 changed, and releases 1.0 to 1.5 carry the figures
+of run 32. The second mutant draw (``--seed 2``) was not run.
